@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the design work began,
+and again later by reading the plan and the requirements only. Each finding
+below has the case that breaks the plan, its severity, the change that
+followed, and the test or run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With bank = digit parity, 15 digits put tile k's last digit and tile
+       k+1's first digit on the same bank. A bank-full flag that needs 4 to 6
+       cycles to reach the sequencer stretches every pass to about 262 cycles.
+     - serious
+     - The sequencer owns key flow control with per-lane bank states. Each
+       lane flips its read bank after every digit pass and its write bank
+       after every 256 words. Bank release and digit port opening happen at
+       the tail commit, so the control latency is hidden.
+     - bench ``workload`` (15 digits, digit_tile_cycles = 256 at every digit
+       boundary), ``digits1``, ``digits_even``, ``gaps``
+   * - R2
+     - In mod-down lane 0 read its P accumulator for both the main and the
+       lead stream, and the lead overlapped the last digit pass's reads.
+     - serious
+     - Lane 0's main stream skips its P pairs. The lead stream starts after
+       the last digit pass's last accumulator read, the main stream D_LEAD
+       later.
+     - assertion in the accumulator wrapper (every run), bench ``extremes``
+       (mod-down straight after a digit pass)
+   * - R3
+     - digit_tile_cycles measured across a tile boundary reads 512 or more.
+     - serious
+     - The figure is the spacing of consecutive digit passes within one tile,
+       measured at the digit port. The tile period is reported beside it.
+     - bench ``workload`` prints both figures
+   * - R4
+     - A toggle handshake replays an access after a reset of one domain.
+     - serious
+     - Four-phase level handshake. The core acts only on a request that rises
+       after its own reset, and the bridge ends a cut access with PSLVERR.
+     - bench ``reset_apb``, ``reset_core_apb``, ``reset_both``
+   * - R5
+     - A clock-gated bank never sees its synchronous reset, so a result FIFO
+       keeps stale words through a core reset.
+     - serious
+     - The clock-gate wrapper opens in reset. The minimum reset length covers
+       the reset path.
+     - bench ``reset_core`` (part-full FIFO, result_ready low), four-state
+       simulation after reset
+   * - R6
+     - A boundary flop on scan_en shifts and corrupts the clock gates' test
+       enable.
+     - serious
+     - scan_en, test_mode and the scan data are buffered nets, never
+       registered. Functional mode holds them by case analysis.
+     - scan shift simulation through every chain of both levels
+   * - R7
+     - Two key banks stacked north and south split the lane with a 21 um
+       macro band.
+     - serious
+     - The banks stand side by side at the north edge, one mirrored, with
+       their pins facing a shared 10 um column.
+     - lane floorplan and placement, layout picture in runs/, global route
+       overflow
+   * - R8
+     - The lane outline had no room for growth and lane origins sat 16 nm off
+       the top's tracks.
+     - serious
+     - Lane 132.84 x 88.56 um, re-derived from the first synthesis. Lane
+       origins snapped to the 0.192 um track grid.
+     - utilization from the floorplan check script, top placement with lane
+       pins on track
+   * - R9
+     - The top's unit prices left out the correction unit's multipliers and
+       the pipes.
+     - medium
+     - The first synthesis sets the planned size.
+     - cell count per unit in runs/
+   * - R10
+     - Pointwise products were described as a whole ring key switch.
+     - medium
+     - The function is defined per coefficient index, and the integration
+       notes give each stream's domain.
+     - model and bench on the per-coefficient function
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the per-word issue rule, a pass on a single-port bank starts while
+       that bank's refill is still being written, so the bank needs a read and
+       a write in one cycle.
+     - serious
+     - A digit pass starts only when its bank is full in every lane. The bank
+       is released at the tail commit, timed so that the first refill word
+       lands in the cycle after the last read.
+     - assertion in the key bank wrapper (every run), bench ``workload`` and
+       ``gaps``
+   * - S2
+     - One result credit per coefficient, where lanes 1 and up give two words
+       per coefficient, overruns a held lane's FIFO.
+     - serious
+     - Credits count words, per lane: one per coefficient in lane 0, two in
+       the others, one returned per word that leaves the lane.
+     - bench ``backpressure``, FIFO overflow assertion in the lane
+   * - S3
+     - A reset asserted asynchronously into synchronous-reset flops can clear
+       part of a held APB access while the request flop still rises.
+     - serious
+     - The synchronizer output passes two further flops without asynchronous
+       clear before it drives any synchronous reset or clock-gate enable.
+       Their delay is inside the minimum reset length.
+     - structure of the reset path in the crossings check, bench
+       ``reset_apb`` and ``reset_core_apb``
+   * - S4
+     - Port budgets measured from the clock port ignore insertion delay, so
+       the top's outputs cannot meet them and the lane's inputs get too much
+       time.
+     - serious
+     - Both levels' SDC count port budgets from the mean clock arrival at the
+       registers. The integration notes require the neighbouring units to
+       clock their port registers at the same mean latency.
+     - sign-off timing (port budgets) at both levels
+   * - S5
+     - A two-stage reducer cannot hold two dependent 28-bit products in 2 ns
+       at the slow corner, so the planned 6-cycle correction path does not
+       close.
+     - medium
+     - The reducer has four stages and the correction path seven cycles,
+       within the limit of eight and equal in every lane.
+     - correction alignment test (cycles per lane)
