@@ -1,0 +1,31 @@
+// One accumulator bank, a 128x64 register file with one read and one write port
+module ksw_accbank (
+  input  logic        core_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_regfile (
+    .rclk(core_clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data),
+    .wclk(core_clk),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}})
+  );
+
+  // a pair comes back only after a whole pass, so the ports never meet on one word
+  always_ff @(posedge core_clk) begin
+    if (read_enable && write_enable) begin
+      no_same_word: assert (read_address != write_address);
+    end
+  end
+
+endmodule
