@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench with Verilator and runs it once per bench run.
+# Usage: tests/run_bench.sh [pattern]   (RTL_DIR and BENCH take the RTL or bench from elsewhere)
+set -u
+cd "$(dirname "$0")/.."
+
+rtl=${RTL_DIR:-rtl}
+build=${BUILD_DIR:-build/tb}
+pattern=${1:-}
+bench=${BENCH:-tb/ksw_tb.sv}
+period_ns=1
+
+runs=(
+  "+test=workload +seed=1"
+  "+test=gaps +seed=2"
+  "+test=digits1 +seed=3"
+  "+test=digits4 +seed=4"
+  "+test=extremes +seed=5"
+  "+test=backpressure +seed=6"
+  "+test=core_reset +seed=7"
+  "+test=apb_reset +seed=8"
+  "+test=core_reset_apb +seed=9"
+  "+test=both_resets +seed=10"
+  "+test=registers +seed=11"
+)
+
+mkdir -p "$build"
+
+# behavioural clock gate for the kit cell, whose Verilog model needs timing checks to drive its delayed pins
+cat > "$build/icg_model.sv" <<'MODEL'
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+
+files=("$rtl/ksw_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/ksw_pkg.sv" ] || files+=("$file")
+done
+files+=("$rtl"/models/*.v "$build/icg_model.sv" "$bench")
+
+if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+    --top-module ksw_tb -Mdir "$build/obj" -o ksw_tb "${files[@]}" > "$build/build.log" 2>&1; then
+  grep -E "%Error" "$build/build.log" | head -20
+  echo "bench build failed, see $build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+start=$(date +%s.%N)
+for args in "${runs[@]}"; do
+  name=$(echo "${args}" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$pattern" ] && [[ "$name" != *$pattern* ]]; then
+    continue
+  fi
+  log="$build/$(echo "$name" | tr '=,' '__').log"
+  run_start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/ksw_tb" $args +period_ns=$period_ns > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  # the bench's last line comes before Verilator's closing report
+  last=$(awk '/^- (.*: Verilog \$finish|S i m u l a t i o n)/ { exit } NF && !/^FIGURE / { line = $0 } END { print line }' "$log")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+      && ! grep -qE "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS  %-28s %6.2f s  %s\n" "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-28s %6.2f s  see %s\n" "$name" "$seconds" "$log"
+    grep -m 5 -E "BENCH FAIL|%Error|Assertion" "$log" | sed 's/^/      /'
+  fi
+done
+printf "bench runs took %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
