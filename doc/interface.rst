@@ -167,7 +167,13 @@ Resets
 ~~~~~~
 
 Each reset must last at least 40 ns (4 apb_clk periods) and at least 12
-core_clk cycles. No stream takes or gives a word while the core domain is in
-reset, and no APB access completes without PSLVERR while the core domain is in
-reset. After ``core_rst_n`` rises, the first accepted word on a stream and the
-first APB access behave as after power-up.
+core_clk cycles. From the fifth core_clk edge after ``core_rst_n`` falls until
+``core_rst_n`` rises, ``digit_ready``, ``key_ready`` and ``result_valid`` are
+low, and no stream takes or gives a word while any logic behind its port is in
+reset. An APB access that the core has not performed before its reset ends
+with PSLVERR. An access that starts more than 8 apb_clk cycles after
+``core_rst_n`` rises is served normally, as is one that starts in the first
+apb_clk cycle after ``apb_rst_n`` rises (the bridge takes a transfer that is
+already in its access phase when it leaves reset). After either reset the
+first accepted word on a stream and the first APB access behave as after
+power-up.

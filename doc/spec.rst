@@ -297,14 +297,32 @@ or a pass that writes them first. Clock gates open while their domain is in
 reset, so that gated register banks see the reset.
 
 A core reset alone drops the run, all buffered digits, key words and results.
-While the core domain is in reset ``digit_ready``, ``key_ready`` and
-``result_valid`` are low, and an APB access is answered with PSLVERR. An APB
-reset alone ends any access in progress without effect in the core (see the
-bridge below) and leaves the core running.
+The reset path has three branches that enter reset one edge apart and leave
+it on the same edge: the port registers first, then the top's units, then the
+lanes. So no stream moves a word in a cycle in which logic behind its port is
+in reset. Counted in core_clk edges after ``core_rst_n`` falls, with no
+metastable resolution:
+
+===========================================  ==============
+event                                        edge
+===========================================  ==============
+last edge at which a stream can move a word  4
+port ready and valid outputs low             after edge 4
+top units in reset                           from edge 5
+lanes in reset                               from edge 6
+===========================================  ==============
+
+After ``core_rst_n`` rises, every branch leaves reset after edge 7, so edge 8
+is the first normal one. The core-reset indicator that the APB side
+synchronizes falls after edge 5 and rises after edge 8, and the APB side
+follows it two apb_clk edges later. An APB reset alone puts the bridge in
+reset after apb_clk edge 2 and releases it after edge 4. It ends any access
+in progress without a partial effect in the core (see the bridge below) and
+leaves the core running.
 
 A reset must be held for at least 4 apb_clk periods (40 ns) and for at least
-the core reset path's depth plus 2 core_clk cycles. That is longer than every
-synchronizer, the reset tree and one full handshake.
+12 core_clk cycles, which covers the core reset path's depth of 7 flops plus
+2. The 40 ns also cover every synchronizer and one full handshake.
 
 APB to core crossing
 --------------------

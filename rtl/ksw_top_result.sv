@@ -40,8 +40,7 @@ module ksw_top_result (
     .out_data(middle_data)
   );
 
-  // east edge slice, whose valid leaves no word in a cycle in which the path
-  // is in reset
+  // east edge slice, valid cleared by the port reset
   ksw_top_skid #(.WIDTH(64)) u_edge_slice (
     .core_clk(core_clk),
     .reset_active(reset_active),

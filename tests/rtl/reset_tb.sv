@@ -297,7 +297,8 @@ module reset_tb;
   endtask
 
   // one core reset of the given length, falling and rising at the given
-  // fraction of a core_clk cycle after an edge
+  // fraction of a core_clk cycle after an edge; every stream offers and takes
+  // words from the fall until the reset has ended
   task automatic core_reset(input string name, input int cycles, input real fall_phase, input real rise_phase);
     logic [2:0] ports_high;
     ports_high = {result_valid == '1, key_ready == '1, digit_ready};
@@ -312,7 +313,7 @@ module reset_tb;
     core_rst_n = 1'b0;
     core_edges = 0;
     apb_edges = NEVER;
-    streams_on <= 1'b0;
+    results_on = 1'b1;
     repeat (cycles) @(posedge core_clk);
     #(rise_phase);
     report_counts(name, "core_rst_n falling", ports_high);
@@ -352,6 +353,7 @@ module reset_tb;
     end
     core_edges = NEVER;
     measure_release = 1'b0;
+    streams_on <= 1'b0;
   endtask
 
   task automatic report_counts(input string name, input string from, input logic [2:0] ports);
@@ -422,7 +424,6 @@ module reset_tb;
     wait (result_valid == '1);
     repeat (20) @(posedge core_clk);
     core_reset("results held", MIN_RESET_CYCLES, 0.8, 0.1);
-    results_on = 1'b1;
 
     // idle, a long reset
     core_reset("idle", 60, 0.5, 0.5);
