@@ -50,6 +50,7 @@ module ksw_lane (
   logic [27:0] cfg_data_q;
   logic        key_valid_q;
   logic [63:0] key_data_q;
+  logic        lead_lane_q;
 
   ksw_lane_input u_input (
     .core_clk(core_clk),
@@ -80,7 +81,9 @@ module ksw_lane (
     .cfg_addr_q(cfg_addr_q),
     .cfg_data_q(cfg_data_q),
     .key_valid_q(key_valid_q),
-    .key_data_q(key_data_q)
+    .key_data_q(key_data_q),
+    .lead_lane(lead_lane),
+    .lead_lane_q(lead_lane_q)
   );
 
   // constants
@@ -132,7 +135,7 @@ module ksw_lane (
   ksw_lane_control u_control (
     .core_clk(core_clk),
     .reset_active(reset_active),
-    .lead_lane(lead_lane),
+    .lead_lane(lead_lane_q),
     .cmd_valid(cmd_valid_q),
     .cmd_down(cmd_down_q),
     .cmd_first(cmd_first_q),
@@ -206,7 +209,7 @@ module ksw_lane (
   ksw_lane_accumulator u_accumulator (
     .core_clk(core_clk),
     .reset_active(reset_active),
-    .lead_lane(lead_lane),
+    .lead_lane(lead_lane_q),
     .lead_valid(lead_valid_q),
     .lead_coef(lead_coef_q),
     .lead_out_valid(lead_out_valid),

@@ -4,6 +4,8 @@ module ksw_lane_input (
   input  logic        core_clk,
   input  logic        core_rst_n,
   output logic        reset_active,
+  input  logic        lead_lane,
+  output logic        lead_lane_q,
 
   input  logic        cmd_valid,
   input  logic        cmd_down,
@@ -59,7 +61,10 @@ module ksw_lane_input (
   end
 
   // data
+  // The lead strap is tied at the top and never changes. Registering it keeps
+  // its wire to the lane's pin out of the result FIFO's gate enables.
   always_ff @(posedge core_clk) begin
+    lead_lane_q <= lead_lane;
     cmd_down_q <= cmd_down;
     cmd_first_q <= cmd_first;
     cmd_pair_q <= cmd_pair;
