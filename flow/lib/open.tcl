@@ -38,6 +38,13 @@ foreach corner {slow fast} process {SS FF} {
     foreach macro $macros {
         read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
     }
+
+    # hardened blocks, from their own runs
+    if {[info exists blocks]} {
+        foreach name $blocks {
+            read_liberty -corner $corner $block_views/${name}_$process.lib
+        }
+    }
 }
 
 # physical views, for the first stage; later stages carry them in the database
@@ -49,6 +56,12 @@ proc read_physical_views {} {
     }
     foreach macro $macros {
         read_lef $kit/lef/$macro.lef
+    }
+    global blocks block_views
+    if {[info exists blocks]} {
+        foreach name $blocks {
+            read_lef $block_views/$name.lef
+        }
     }
 }
 
