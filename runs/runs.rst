@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner (SS)
+for setup and the fast corner (FF) for hold, with 5% OCV derates and the
+specification's uncertainty, from the flow's own reports (ideal clocks before
+the tree, estimated wire parasitics before routing). SRAM timing rests on
+their typical-only Liberty, so every figure here is an estimate until the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS FF (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ksw_lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,678 cells, 1,966 macros
+     - lane-synthesis.rst
+   * - 2
+     - ksw_lane
+     - placement, 132.84 x 88.56 um
+     -
+     -
+     -
+     -
+     -
+     - 77% utilization
+     - lane-placement.rst
+   * - 3
+     - ksw_lane
+     - placement, 171.34 x 114.21 um
+     - -61.3
+     - -101
+     - -7.3
+     -
+     -
+     - 19,569 core, 47.6%
+     - lane-placement.rst
+   * - 4
+     - ksw_lane
+     - clock tree
+     - -93.9
+     - -3,099
+     - +4.8
+     -
+     -
+     - 51.1%
+     - lane-placement.rst
+   * - 5
+     - ksw_lane
+     - global route
+     - -113.4
+     - -9,237
+     - -10.0
+     - 0
+     -
+     - 51.1%
+     - lane-placement.rst

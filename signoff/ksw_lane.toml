@@ -1,0 +1,29 @@
+include = "signoff/ksw_lane.limits.toml"
+design = "designs/ksw_lane.json"
+
+[files]
+synth = "build/ksw_lane/1_synth.v"
+odb = "build/ksw_lane/6_final.odb"
+gds = "build/ksw_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ksw_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ksw_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"

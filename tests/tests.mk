@@ -1,0 +1,39 @@
+# Tests and landing checks, included by the Makefile
+
+SIGNOFF_OUT := $(BUILD)/signoff-ci
+
+.PHONY: test test-model test-unit test-bench test-rtl test-xcheck \
+        signoff-function signoff-early ci ci-function ci-flow
+
+# simulation tests
+test: test-model test-unit test-bench test-rtl test-xcheck
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-unit:
+	$(MAKE) -f tests/unit/Makefile unit
+
+test-bench:
+	bash tests/run_bench.sh
+
+test-rtl:
+	$(MAKE) -C tests/rtl test
+
+test-xcheck:
+	bash tests/xcheck/run.sh
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/ksw_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ksw_top
+	signoff run signoff/ksw_lane.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ksw_lane
+
+# constraints and taps before routing, on the placed lane and the top netlist
+signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v
+	signoff run signoff/ksw_lane.toml --early $(LANE)/4_place.odb --out $(SIGNOFF_OUT)/ksw_lane.early
+	signoff run signoff/ksw_top.toml --early $(BUILD)/ksw_top/1_synth.v --out $(SIGNOFF_OUT)/ksw_top.early
+
+# everything a landing needs, in two chains that .ci/run starts side by side
+ci-function: test signoff-function
+ci-flow: lane-place check-floorplan check-withdrawn signoff-early
+ci: ci-function ci-flow
