@@ -29,7 +29,7 @@ First review
        after every 256 words. Bank release and digit port opening happen at
        the tail commit, so the control latency is hidden.
      - bench ``workload`` (15 digits, digit_tile_cycles = 256 at every digit
-       boundary), ``digits1``, ``digits_even``, ``gaps``
+       boundary), ``digits1``, ``digits4``, ``gaps``
    * - R2
      - In mod-down lane 0 read its P accumulator for both the main and the
        lead stream, and the lead overlapped the last digit pass's reads.
@@ -50,14 +50,14 @@ First review
      - serious
      - Four-phase level handshake. The core acts only on a request that rises
        after its own reset, and the bridge ends a cut access with PSLVERR.
-     - bench ``reset_apb``, ``reset_core_apb``, ``reset_both``
+     - bench ``apb_reset``, ``core_reset_apb``, ``both_resets``
    * - R5
      - A clock-gated bank never sees its synchronous reset, so a result FIFO
        keeps stale words through a core reset.
      - serious
      - The clock-gate wrapper opens in reset. The minimum reset length covers
        the reset path.
-     - bench ``reset_core`` (part-full FIFO, result_ready low), four-state
+     - bench ``core_reset`` (part-full FIFO, result_ready low), four-state
        simulation after reset
    * - R6
      - A boundary flop on scan_en shifts and corrupts the clock gates' test
@@ -132,7 +132,7 @@ Second review
        clear before it drives any synchronous reset or clock-gate enable.
        Their delay is inside the minimum reset length.
      - structure of the reset path in the crossings check, bench
-       ``reset_apb`` and ``reset_core_apb``
+       ``apb_reset`` and ``core_reset_apb``
    * - S4
      - Port budgets measured from the clock port ignore insertion delay, so
        the top's outputs cannot meet them and the lane's inputs get too much

@@ -96,10 +96,9 @@ APB
 ---
 
 The APB4 slave runs on apb_clk. Every access is a 32-bit word access; bits
-[1:0] of the address are ignored. Every access that reaches the core takes at
-least two apb_clk cycles of wait states, since it crosses into the core
-domain. An access answered with PSLVERR because the core domain is in reset
-ends after one wait state. ``apb_pprot`` is
+[1:0] of the address are ignored. Every access takes at least two apb_clk
+cycles of wait states, since it crosses into the core domain or waits for the
+bridge to see the core domain's state. ``apb_pprot`` is
 ignored. An access that ends with PSLVERR has no effect, and its read data is
 0.
 

@@ -358,6 +358,11 @@ flop on ``scan_en`` would itself shift.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. In functional mode both are held at 0.
 
+With ``test_mode`` at 1 each reset synchronizer passes its reset pin straight
+to its output, so the tester controls both domains' resets during scan. A
+core reset then reaches the port registers two core_clk edges earlier than in
+functional mode (``key_ready`` is low after edge 3 instead of 5).
+
 Floorplan
 ---------
 
@@ -365,7 +370,7 @@ Lane
 ~~~~
 
 The lane is sized for its routed design at 52% utilization and 1.5:1, with
-die equal to core. The first synthesis gave about 47,000 cells and 6,700 um2
+die equal to core. The first synthesis gave about 53,000 cells and 6,700 um2
 of cells per lane, nearly twice the 3,500 um2 that the plan had assumed. The
 multipliers take most of it: each Montgomery multiplier has three 28-bit
 products and each reducer two, so a lane holds ten such arrays. Scan flops,

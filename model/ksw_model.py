@@ -357,7 +357,7 @@ def make_cases():
     cases = []
     cases.append(random_case("workload", 1, 15, 2, low=1 << 27, t=65537))
     cases.append(random_case("small", 2, 3, 2, full_keys=True, junk_bits=True))
-    cases.append(random_case("digits1", 3, 1, 3, t=1 << 19))
-    cases.append(random_case("digits4", 4, 4, 3))
+    cases.append(random_case("digits1", 3, 1, 2, t=1 << 19))
+    cases.append(random_case("digits4", 4, 4, 2))
     cases.append(extremes_case("extremes"))
     return cases

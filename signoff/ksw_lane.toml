@@ -23,7 +23,7 @@ name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -29,7 +29,7 @@ gds = "build/ksw_lane/6_final.gds"
 lib = { slow = "build/ksw_lane/views/ksw_lane_SS.lib", typical = "build/ksw_lane/views/ksw_lane_TT.lib", fast = "build/ksw_lane/views/ksw_lane_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the top's own scan outputs low"

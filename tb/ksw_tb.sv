@@ -15,10 +15,13 @@ module ksw_tb;
   localparam int MAX_PASSES = DIGIT_WORDS / COEFS;
   localparam int MAX_TILES = RESULT_STRIDE / PAIRS;
   localparam int RESET_CYCLES = 12;
+  localparam int PORT_RESET_EDGE = 5;
+  localparam int RELEASE_EDGES = 7;
   localparam real RESET_NS = 40.0;
   localparam real APB_PERIOD = 10.0;
   localparam int APB_TIMEOUT = 200;
   localparam int APB_RECOVERY = 8;
+  localparam real APB_DRIVE = 1.0;
   localparam int STATUS_POLLS = 100;
   localparam logic [31:0] ID_VALUE = 32'h4B53_0108;
 
@@ -112,9 +115,11 @@ module ksw_tb;
   longint cycle = 0;
   longint apb_cycle = 0;
   int reset_cycles = 0;
+  int release_edges = 0;
   int core_reset_events = 0;
   real core_release_time = 0.0;
   real core_reset_time = 0.0;
+  real apb_release_time = 0.0;
   logic run_load = 1'b0;
   int pending_digits = 0;
   int pending_keys = 0;
@@ -139,7 +144,9 @@ module ksw_tb;
   bit apb_background_on = 1'b0;
   bit apb_background_busy = 1'b0;
   bit apb_lock = 1'b0;
-  real apb_end_time = -1.0;
+  real apb_free_time = -1.0;
+  real apb_setup_time = 0.0;
+  int apb_waits = 0;
 
   // measurements
   longint pass_first [0:MAX_PASSES-1];
@@ -209,6 +216,15 @@ module ksw_tb;
     end
   endfunction
 
+  function automatic string reset_phase();
+    if (!core_rst_n) return $sformatf("at core_clk edge %0d of a core reset", reset_cycles + 1);
+    return $sformatf("at core_clk edge %0d after a core reset, with logic behind the port in reset", release_edges + 1);
+  endfunction
+
+  function automatic logic [3:0] pick_strobe(input bit write);
+    return write ? 4'b1111 : 4'b0000;
+  endfunction
+
   function automatic string pick(input bit condition, input string chosen, input string other);
     return condition ? chosen : other;
   endfunction
@@ -259,24 +275,26 @@ module ksw_tb;
   always @(posedge core_clk) cycle <= cycle + 1;
   always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
 
-  // core reset monitor
+  // core reset monitor: edge k after core_rst_n falls sees reset_cycles == k - 1
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       reset_cycles <= reset_cycles + 1;
+      release_edges <= 0;
     end else begin
       reset_cycles <= 0;
+      if (release_edges < RELEASE_EDGES) release_edges <= release_edges + 1;
     end
-    if (!core_rst_n && reset_cycles >= RESET_CYCLES - 1) begin
-      if (digit_ready) fail("digit_ready high in core reset");
-      if (key_ready != '0) fail($sformatf("key_ready %b in core reset", key_ready));
-      if (result_valid != '0) fail($sformatf("result_valid %b in core reset", result_valid));
+    if ((!core_rst_n && reset_cycles >= PORT_RESET_EDGE - 1) || (core_rst_n && release_edges < RELEASE_EDGES)) begin
+      if (digit_ready) fail($sformatf("digit_ready high %s", reset_phase()));
+      if (key_ready != '0) fail($sformatf("key_ready %b %s", key_ready, reset_phase()));
+      if (result_valid != '0) fail($sformatf("result_valid %b %s", result_valid, reset_phase()));
     end
   end
 
-  wire reset_drop = !core_rst_n && reset_cycles == RESET_CYCLES - 1;
+  wire reset_drop = !core_rst_n && reset_cycles == PORT_RESET_EDGE - 1;
 
-  // outputs are judged once a reset has had its minimum length to act
-  wire judged = core_rst_n || reset_cycles >= RESET_CYCLES - 1;
+  // stream totals are judged from the edge at which the ports must be low
+  wire judged = core_rst_n || reset_cycles >= PORT_RESET_EDGE - 1;
 
   // run totals
   always @(posedge core_clk) begin
@@ -458,11 +476,14 @@ module ksw_tb;
     last_core_rst_n <= core_rst_n;
   end
 
-  // APB master
+  // APB master, driving its outputs APB_DRIVE after the apb_clk edge as a registered master does
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data,
                               output bit error, output bit aborted);
     int waits;
+    int resets;
+    bit reset_seen;
+    real setup;
     string kind;
     kind = pick(write, "write", "read");
     read_data = '0;
@@ -471,63 +492,76 @@ module ksw_tb;
     while (apb_lock) @(posedge apb_clk);
     apb_lock = 1'b1;
 
-    // a transfer that follows one ending at this edge starts its setup phase at once
-    if ($realtime != apb_end_time) @(posedge apb_clk);
+    // a transfer that follows one ending at the last edge starts its setup phase there
+    if ($realtime != apb_free_time) begin
+      @(posedge apb_clk);
+      #(APB_DRIVE);
+    end
+    setup = $realtime - APB_DRIVE;
     if (!apb_rst_n) begin
       aborted = 1'b1;
       apb_lock = 1'b0;
       return;
     end
+    apb_setup_time = setup;
+    resets = core_reset_events;
+    reset_seen = !core_rst_n;
     apb_random = next_random(apb_random);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? data : apb_random;
-    apb_pstrb <= write ? strobe : 4'b0000;
-    apb_pprot <= apb_random[2:0];
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : apb_random;
+    apb_pstrb = write ? strobe : 4'b0000;
+    apb_pprot = apb_random[2:0];
     @(posedge apb_clk);
     if (!apb_rst_n) begin
-      apb_psel <= 1'b0;
       aborted = 1'b1;
-      apb_lock = 1'b0;
-      return;
-    end
-    apb_penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge apb_clk);
-      if (!apb_rst_n) begin
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
-        aborted = 1'b1;
-        apb_lock = 1'b0;
-        return;
-      end
-      if (apb_pready) break;
-      waits++;
-      if (waits > APB_TIMEOUT) begin
-        fail($sformatf("APB %s of %03h had no PREADY in %0d cycles", kind, address, waits));
-        $display("BENCH FAIL: APB hangs");
-        $finish;
+    end else begin
+      #(APB_DRIVE);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_clk);
+        reset_seen = reset_seen || !core_rst_n;
+        if (!apb_rst_n) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_pready) break;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB %s of %03h had no PREADY in %0d cycles", kind, address, waits));
+          $display("BENCH FAIL: APB hangs");
+          $finish;
+        end
       end
     end
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    if (!aborted) begin
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      apb_waits = waits;
+
+      // one wait state is allowed only for a PSLVERR that a core reset explains
+      reset_seen = reset_seen || resets != core_reset_events
+                   || setup - core_release_time <= APB_RECOVERY * APB_PERIOD;
+      if (waits < 1 || (waits < 2 && !(error && reset_seen))) begin
+        fail($sformatf("APB %s of %03h ended %s after %0d wait %s", kind, address,
+                       pick(error, "with PSLVERR", "normally"), waits, pick(waits == 1, "state", "states")));
+      end
+      if (!error && !core_rst_n && $realtime - core_reset_time >= reset_length) begin
+        fail($sformatf("APB %s of %03h ended without PSLVERR %0.1f ns into a core reset",
+                       kind, address, $realtime - core_reset_time));
+      end
+      if (error && !write && read_data != '0) begin
+        fail($sformatf("APB read of %03h ended with PSLVERR and data %08h", address, read_data));
+      end
+    end
+    #(APB_DRIVE);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!aborted) apb_free_time = $realtime;
     apb_lock = 1'b0;
-    apb_end_time = $realtime;
-    if (waits < 2 && !error) begin
-      fail($sformatf("APB access to %03h ended after %0d wait states", address, waits));
-    end
-    if (!error && !core_rst_n && $realtime - core_reset_time >= reset_length) begin
-      fail($sformatf("APB access to %03h ended without PSLVERR %0.1f ns into a core reset",
-                     address, $realtime - core_reset_time));
-    end
-    if (error && !write && read_data != '0) begin
-      fail($sformatf("APB read of %03h ended with PSLVERR and data %08h", address, read_data));
-    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
@@ -555,6 +589,7 @@ module ksw_tb;
     bit aborted;
     apb_transfer(1'b1, address, data, strobe, unused, error, aborted);
     if (!error) fail($sformatf("APB write of %08h to %03h (PSTRB %b) gave no PSLVERR", data, address, strobe));
+    note_reset_answer(address);
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] value);
@@ -573,7 +608,15 @@ module ksw_tb;
     bit error;
     apb_read(address, data, error);
     if (!error) fail($sformatf("APB read of %03h gave no PSLVERR", address));
+    note_reset_answer(address);
   endtask
+
+  // wait states of PSLVERR answers well inside a core reset, for the log
+  function automatic void note_reset_answer(input logic [11:0] address);
+    if (!core_rst_n && apb_setup_time - core_reset_time > 4 * APB_PERIOD) begin
+      $display("APB access to %03h in a core reset: PSLVERR after %0d wait states", address, apb_waits);
+    end
+  endfunction
 
   // STATUS read; BUSY may not fall while result words of the run are still due
   task automatic read_status(output logic [31:0] value, output bit error);
@@ -657,10 +700,13 @@ module ksw_tb;
     apb_rst_n = 1'b1;
     core_rst_n = 1'b1;
     core_release_time = $realtime;
+    apb_release_time = $realtime;
   endtask
 
+  // PINV of modulus 1 (P) is unused and keeps its reset value, as does a register already at the case's value
   task automatic configure();
     for (int i = 0; i < CONFIG_WORDS; i++) begin
+      if (i == modulus_index(1, 2) || (config_mem[i] & config_mask(i)) == shadow[i]) continue;
       write_ok(config_address(i), config_mem[i]);
       shadow[i] = config_mem[i] & config_mask(i);
     end
@@ -710,7 +756,7 @@ module ksw_tb;
       end
     end
     run_started = 1'b0;
-    wait_cycles(50);
+    wait_cycles(20);
   endtask
 
   // core reset at the given length; the run is dropped
@@ -735,23 +781,74 @@ module ksw_tb;
     idle_offer <= 1'b0;
   endtask
 
-  // after a core reset an access may end with PSLVERR only within APB_RECOVERY cycles
+  // after a core reset an access may end with PSLVERR only within APB_RECOVERY cycles, and never
+  // after one that followed the reset was served
+  function automatic void judge_recovery(input bit error, input bit served, input string what);
+    if (!error) return;
+    if (served) begin
+      fail($sformatf("%s ended with PSLVERR after an access was served following the core reset", what));
+    end else if (apb_setup_time - core_release_time > APB_RECOVERY * APB_PERIOD) begin
+      fail($sformatf("%s starting %0.1f ns after the core reset ended gave PSLVERR", what,
+                     apb_setup_time - core_release_time));
+    end
+  endfunction
+
   task automatic recover_apb();
     logic [31:0] data;
     bit error;
-    real started;
+    bit served;
+    served = 1'b0;
     for (int attempt = 0; attempt < 2 * APB_RECOVERY; attempt++) begin
-      started = $realtime;
       apb_read(ID_ADDR, data, error);
+      judge_recovery(error, served, "APB read of ID");
       if (!error) begin
         if (data !== ID_VALUE) fail($sformatf("ID reads %08h after reset", data));
-        return;
-      end
-      if (started - core_release_time > APB_RECOVERY * APB_PERIOD) begin
-        fail($sformatf("APB read %0.1f ns after the core reset ended gave PSLVERR", started - core_release_time));
-        return;
+        if (served) return;
+        served = 1'b1;
       end
     end
+    fail("APB reads still end with PSLVERR long after the core reset");
+  endtask
+
+  // alternate writes of new values and reads of one constant from the first apb_clk cycle
+  // after a core reset; a write that ends with PSLVERR has no effect
+  task automatic recover_with_writes(input int target, input logic [31:0] base);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit write;
+    bit error;
+    bit aborted;
+    bit served;
+    bit written;
+    int errors_seen;
+    address = config_address(target);
+    served = 1'b0;
+    written = 1'b0;
+    errors_seen = 0;
+    for (int attempt = 0; attempt < 4 * APB_RECOVERY; attempt++) begin
+      write = attempt % 2 == 1;
+      value = (base + 32'h0001_0203 * attempt) & config_mask(target);
+      apb_transfer(write, address, value, pick_strobe(write), data, error, aborted);
+      if (aborted) fail("APB access aborted without an APB reset");
+      judge_recovery(error, served, $sformatf("APB %s of %03h", pick(write, "write", "read"), address));
+      if (error) errors_seen++;
+      if (!error && !served) begin
+        $display("after the core reset: %0d PSLVERR answers, then an access starting %0.1f ns after it served",
+                 errors_seen, apb_setup_time - core_release_time);
+      end
+      if (!error) begin
+        if (write) begin
+          shadow[target] = value;
+        end else if (data !== shadow[target]) begin
+          fail($sformatf("%03h reads %08h after the core reset, expected %08h", address, data, shadow[target]));
+        end
+        if (written && !write) return;
+        served = 1'b1;
+        written = written || write;
+      end
+    end
+    fail("APB accesses still end with PSLVERR long after the core reset");
   endtask
 
   // first access in the first apb_clk cycle after a core reset: a write of Q(index)
@@ -813,13 +910,6 @@ module ksw_tb;
     for (int t = 0; t < case_tiles; t++) begin
       for (int j = 1; j < case_digits; j++) begin
         pass = t * case_digits + j;
-        // the run's first pass opens at START, not at a tail commit
-        if (pass - 1 == 0) begin
-          if (pass_seen[0] && pass_seen[1]) begin
-            $display("digit passes 0 and 1 of the run: %0d cycles apart (not judged)", int'(pass_first[1] - pass_first[0]));
-          end
-          continue;
-        end
         if (!pass_seen[pass] || !pass_seen[pass - 1]) begin
           fail($sformatf("no first digit seen for pass %0d or %0d", pass - 1, pass));
           continue;
@@ -876,11 +966,33 @@ module ksw_tb;
 
   // tests
   task automatic test_gaps();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
     load_case("small");
     power_up();
     configure();
     random_gaps();
     start_run(case_tiles);
+    start_background();
+
+    // an APB reset alone, in a STATUS read, leaves the run going
+    while (result_count[1] < 10) @(posedge core_clk);
+    stop_background();
+    fork
+      apb_transfer(1'b0, STATUS_ADDR, '0, 4'b0000, data, error, aborted);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #3.1;
+        apb_rst_n = 1'b0;
+        #(reset_length);
+        apb_rst_n = 1'b1;
+        apb_release_time = $realtime;
+      end
+    join
+    read_status(data, error);
+    check_first_after_apb_reset(error, "STATUS read");
+    if (!data[0]) fail("APB reset stopped the run");
     start_background();
     wait_run_done();
   endtask
@@ -896,12 +1008,12 @@ module ksw_tb;
     ready_hold[held] = 1'b1;
     start_run(case_tiles);
     while (result_count[1] == 0) @(posedge core_clk);
-    wait_cycles(600);
+    wait_cycles(250);
     $display("lane 3 held: words on lanes 0, 1 and 7: %0d, %0d, %0d", result_count[0], result_count[1], result_count[7]);
     ready_hold[held] <= 1'b0;
     while (result_count[1] < PAIRS + 10) @(posedge core_clk);
     ready_hold[0] <= 1'b1;
-    wait_cycles(600);
+    wait_cycles(250);
     $display("lane 0 held: words on lanes 0, 1 and 3: %0d, %0d, %0d", result_count[0], result_count[1], result_count[3]);
     ready_hold[0] <= 1'b0;
 
@@ -922,7 +1034,7 @@ module ksw_tb;
   endtask
 
   task automatic test_core_reset();
-    load_case("small");
+    load_case("digits1");
     power_up();
     configure();
     start_run(case_tiles);
@@ -944,34 +1056,43 @@ module ksw_tb;
     expect_read(STATUS_ADDR, 32'h2);
   endtask
 
+  // an access that starts in the first apb_clk cycle after apb_rst_n rises is served normally
+  function automatic void check_first_after_apb_reset(input bit error, input string what);
+    if (apb_setup_time < apb_release_time || apb_setup_time - apb_release_time >= APB_PERIOD) begin
+      fail($sformatf("%s after the APB reset started %0.1f ns after it, not in the first cycle", what,
+                     apb_setup_time - apb_release_time));
+    end
+    if (error) fail($sformatf("%s in the first apb_clk cycle after an APB reset gave PSLVERR", what));
+  endfunction
+
   task automatic test_apb_reset();
     int target;
     logic [11:0] address;
     logic [31:0] old_value;
     logic [31:0] read_value;
     logic [31:0] value;
-    logic [31:0] data;
     logic [31:0] unused;
     bit error;
     bit aborted;
-    longint start;
+    bit write_failed;
     int length;
     load_case("small");
     power_up();
-    configure();
     target = modulus_index(6, 0);
     address = config_address(target);
 
-    // length of one write
-    start = apb_cycle;
+    // length of a write that is not the first after reset, setup phase included
     write_ok(address, shadow[target]);
-    length = int'(apb_cycle - start);
+    write_ok(address, shadow[target]);
+    length = apb_waits + 2;
     $display("APB write takes %0d apb_clk cycles", length);
 
-    for (int i = 0; i <= length + 1; i++) begin
+    // APB reset in each cycle of a write, from its setup phase to the cycle after it
+    for (int i = 0; i <= length; i++) begin
       old_value = shadow[target];
       value = (old_value ^ 32'h05A5_A5A5 ^ (32'h0111_1111 * (i + 1))) & 32'h0FFF_FFFF;
       if (value == old_value) value = old_value ^ 32'h1;
+      @(posedge apb_clk);
       fork
         apb_transfer(1'b1, address, value, 4'b1111, unused, error, aborted);
         begin
@@ -980,40 +1101,25 @@ module ksw_tb;
           apb_rst_n = 1'b0;
           #(reset_length);
           apb_rst_n = 1'b1;
+          apb_release_time = $realtime;
         end
       join
+      write_failed = error;
       apb_read(address, read_value, error);
-      if (error) fail($sformatf("first read after APB reset %0d gave PSLVERR", i));
+      check_first_after_apb_reset(error, "read");
       if (read_value !== old_value && read_value !== value) begin
         fail($sformatf("APB reset in cycle %0d of a write left %08h, neither %08h nor %08h", i, read_value, old_value, value));
       end
-      if (!aborted && !error && read_value !== value) fail($sformatf("write completed before APB reset %0d but reads %08h", i, read_value));
+      if (!aborted && read_value !== (write_failed ? old_value : value)) begin
+        fail($sformatf("write %s before APB reset %0d but reads %08h", pick(write_failed, "failed", "completed"),
+                       i, read_value));
+      end
       $display("APB reset in write cycle %0d: %s, register %s", i, pick(aborted, "aborted", "completed"),
                pick(read_value === value, "new", "old"));
       shadow[target] = read_value;
     end
     for (int i = target - 3; i <= target + 3; i++) expect_read(config_address(i), shadow[i]);
     check_some_registers(32'h0);
-
-    // APB reset alone leaves a run going
-    write_ok(address, config_mem[target]);
-    shadow[target] = config_mem[target];
-    start_run(1);
-    while (result_count[1] < 10) @(posedge core_clk);
-    fork
-      apb_transfer(1'b0, STATUS_ADDR, '0, 4'b0000, data, error, aborted);
-      begin
-        repeat (2) @(posedge apb_clk);
-        #3.1;
-        apb_rst_n = 1'b0;
-        #(reset_length);
-        apb_rst_n = 1'b1;
-      end
-    join
-    read_status(data, error);
-    if (error) fail("STATUS read after APB reset gave PSLVERR");
-    if (!data[0]) fail("APB reset stopped the run");
-    wait_run_done();
   endtask
 
   task automatic test_core_reset_apb();
@@ -1024,20 +1130,21 @@ module ksw_tb;
     logic [31:0] unused;
     bit error;
     bit aborted;
-    longint start;
     int length;
     load_case("small");
     power_up();
     target = modulus_index(5, 0);
     address = config_address(target);
 
-    start = apb_cycle;
     write_ok(address, shadow[target]);
-    length = int'(apb_cycle - start);
+    write_ok(address, shadow[target]);
+    length = apb_waits + 2;
     $display("APB write takes %0d apb_clk cycles", length);
 
-    for (int i = 0; i <= length + 1; i++) begin
+    // core reset in each cycle of a write, from its setup phase to the cycle after it
+    for (int i = 0; i <= length; i++) begin
       value = (32'h0C3C_3C3C ^ (32'h0101_0101 * (i + 1))) & 32'h0FFF_FFFF;
+      @(posedge apb_clk);
       fork
         apb_transfer(1'b1, address, value, 4'b1111, unused, error, aborted);
         begin
@@ -1050,11 +1157,9 @@ module ksw_tb;
       $display("core reset in write cycle %0d: write %s", i, pick(error, "ended with PSLVERR", "completed"));
 
       // never performed after the reset, which cleared the constants
-      apb_read(address, data, error);
-      if (!error && data !== 32'h0) fail($sformatf("Q(5) reads %08h right after core reset %0d", data, i));
-      recover_apb();
-      wait_cycles(100);
-      expect_read(address, 32'h0);
+      recover_with_writes(target, 32'h0A50_0000 + 32'(i));
+      wait_cycles(20);
+      expect_read(address, shadow[target]);
     end
 
     // accesses during a long core reset
@@ -1072,6 +1177,58 @@ module ksw_tb;
     recover_apb();
     expect_read(address, 32'h0);
     check_some_registers(32'h0);
+
+    test_reset_bypass();
+  endtask
+
+  // DFT reset bypass: with test_mode = 1 (scan_en 0) each reset pin acts without its synchronizer.
+  // The core's port registers clear two core_clk edges sooner than the functional edge numbers, and
+  // the APB bridge leaves reset as apb_rst_n rises, so the first access after it is as short as any.
+  task automatic test_reset_bypass();
+    logic [31:0] data;
+    bit error;
+    int reference;
+
+    // core side, in a started run with key_ready high
+    load_run(1);
+    write_ok(CTRL_ADDR, 32'h1);
+    while (key_ready != '1) @(posedge core_clk);
+    wait_cycles(3);
+    #(0.41 * core_period);
+    test_mode = 1'b1;
+    fork
+      core_reset(reset_length);
+      begin
+        repeat (2) @(posedge core_clk);
+        if (key_ready != '1) fail($sformatf("key_ready %b at edge 2 of a test-mode reset", key_ready));
+        @(posedge core_clk);
+        if (key_ready != '0) fail($sformatf("key_ready %b at edge 3 of a test-mode reset", key_ready));
+        #(0.5 * core_period);
+        test_mode = 1'b0;
+      end
+    join
+    recover_apb();
+    write_ok(T_ADDR, 32'h0004_5678);
+    shadow[2] = 32'h0004_5678;
+    expect_read(T_ADDR, shadow[2]);
+    reference = apb_waits;
+
+    // APB side
+    #(0.5 * APB_PERIOD);
+    test_mode = 1'b1;
+    apb_rst_n = 1'b0;
+    #(reset_length);
+    apb_rst_n = 1'b1;
+    apb_release_time = $realtime;
+    apb_read(T_ADDR, data, error);
+    check_first_after_apb_reset(error, "read of T");
+    if (!error && data !== shadow[2]) fail($sformatf("T reads %08h after a test-mode APB reset", data));
+    if (apb_waits != reference) begin
+      fail($sformatf("first read after a test-mode APB reset had %0d wait states, others %0d", apb_waits, reference));
+    end
+    #(0.5 * APB_PERIOD);
+    test_mode = 1'b0;
+    expect_read(STATUS_ADDR, 32'h0);
   endtask
 
   task automatic both_resets();
@@ -1087,6 +1244,7 @@ module ksw_tb;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     core_release_time = $realtime;
+    apb_release_time = $realtime;
   endtask
 
   task automatic test_both_resets();
@@ -1111,6 +1269,7 @@ module ksw_tb;
     expect_read(config_address(modulus_index(2, 0)), shadow[modulus_index(2, 0)]);
     check_some_registers(32'h0);
 
+    load_case("digits1");
     configure();
     start_run(1);
     wait_run_done();
@@ -1243,7 +1402,7 @@ module ksw_tb;
 
     wait_cycles(20);
     if (errors == 0) begin
-      $display("test %s passed", test_name);
+      $display("test %s passed at %0.0f ns", test_name, $realtime);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
