@@ -9,7 +9,9 @@ module ksw_top_result (
 
   input  logic        lane_valid,
   output logic        lane_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] lane_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        result_valid,
   input  logic        result_ready,
@@ -21,27 +23,34 @@ module ksw_top_result (
 
   logic        middle_valid;
   logic        middle_ready;
-  logic [63:0] middle_data;
+  logic [55:0] middle_data;
+  logic [55:0] lane_residues;
+  logic [55:0] edge_residues;
   logic        lane_taken;
 
   assign lane_taken = lane_valid & lane_ready;
 
+  // Only the two residues travel. Bits 31:28 and 63:60 of a result word are
+  // 0 by its format and are driven as constants at the port.
+  assign lane_residues = {lane_data[59:32], lane_data[27:0]};
+  assign result_data = {4'b0, edge_residues[55:28], 4'b0, edge_residues[27:0]};
+
   // lane boundary slice
-  ksw_top_skid #(.WIDTH(64)) u_lane_slice (
+  ksw_top_skid #(.WIDTH(56)) u_lane_slice (
     .core_clk(core_clk),
     .reset_active(reset_active),
     .out_reset(1'b0),
     .scan_en(scan_en),
     .in_valid(lane_valid),
     .in_ready(lane_ready),
-    .in_data(lane_data),
+    .in_data(lane_residues),
     .out_valid(middle_valid),
     .out_ready(middle_ready),
     .out_data(middle_data)
   );
 
   // east edge slice, valid cleared by the port reset
-  ksw_top_skid #(.WIDTH(64)) u_edge_slice (
+  ksw_top_skid #(.WIDTH(56)) u_edge_slice (
     .core_clk(core_clk),
     .reset_active(reset_active),
     .out_reset(port_reset),
@@ -51,7 +60,7 @@ module ksw_top_result (
     .in_data(middle_data),
     .out_valid(result_valid),
     .out_ready(result_ready),
-    .out_data(result_data)
+    .out_data(edge_residues)
   );
 
   // credits

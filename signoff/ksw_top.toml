@@ -33,3 +33,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the top's own scan outputs low"
+
+# scan ports, outside the specification's interfaces
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# resets and the APB crossing
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req*", "u_regs.ack*", "u_regs.core_up*"]
+reason = "four-phase handshake request, acknowledge and core-reset indicator"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_*", "u_regs.access_*"]
+reason = "held APB address, data and read data, taken only after the request or acknowledge is synchronized"
