@@ -35,3 +35,14 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]"]
+reason = "bits 31:28 and 63:60 of a result word are 0 by the word format"
+
+[[allow]]
+what = "unread_input"
+names = ["key_data[28]", "key_data[29]", "key_data[30]", "key_data[31]", "key_data[60]", "key_data[61]", "key_data[62]", "key_data[63]", "test_mode"]
+reason = "key word bits 31:28 and 63:60 are ignored by the word format; the lane has no reset synchronizer for test_mode to bypass"
