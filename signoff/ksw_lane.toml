@@ -44,5 +44,5 @@ reason = "bits 31:28 and 63:60 of a result word are 0 by the word format"
 
 [[allow]]
 what = "unread_input"
-names = ["key_data[28]", "key_data[29]", "key_data[30]", "key_data[31]", "key_data[60]", "key_data[61]", "key_data[62]", "key_data[63]", "test_mode"]
-reason = "key word bits 31:28 and 63:60 are ignored by the word format; the lane has no reset synchronizer for test_mode to bypass"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer for test_mode to bypass"

@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
         lappend macro_insts $inst
         continue
     }
+
+    # filler fills every row of a routed block and is no utilization
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] eq "CORE_WELLTAP"} {
         lappend taps $inst
@@ -233,6 +238,16 @@ foreach bterm [$block getBTerms] {
 }
 item [expr {[llength $off_edge] == 0}] "all $signal_pins signal pins on the west edge: [llength $off_edge] elsewhere [lrange $off_edge 0 4]"
 item [expr {[llength $off_track] == 0}] "signal pins on M4 or M6 tracks of the 0.192 um common grid: [llength $off_track] off [lrange $off_track 0 2]"
+
+# The router found no way into an M6 pin at the die corner.
+set near_corner {}
+dict for {name y} $pin_y {
+    if {$y < 1.0 || $y > $height - 1.0} {
+        lappend near_corner "$name $y"
+    }
+}
+item [expr {[llength $near_corner] == 0}] "signal pins at least 1 um from the south and north edges: [llength $near_corner] closer [lrange $near_corner 0 2]"
+
 if {[dict exists $pin_y $clock_port]} {
     set clock_y [dict get $pin_y $clock_port]
     item [expr {abs($clock_y - $height / 2) <= 1.0}] "clock pin $clock_port at the middle of the west edge: y $clock_y"
@@ -316,15 +331,31 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {[$layer getRoutingLevel] > $top_level} {
-                lappend high "[$net getName] [$layer getName]"
+}
+
+# Routed wires are not open to Tcl shape by shape, so they are read from a
+# DEF of the database.
+if {$routed} {
+    set def_path [file join [file dirname $::env(CHECK_DB)] check_floorplan.def]
+    write_def $def_path
+    set def [open $def_path]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            set in_nets 0
+        } elseif {$in_nets} {
+            foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) (\S+)} $line] {
+                set layer [$tech findLayer $layer_name]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                    lappend high "net wire $layer_name"
+                }
             }
         }
     }
+    close $def
+    file delete $def_path
 }
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {

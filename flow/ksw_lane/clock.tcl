@@ -2,7 +2,7 @@
 
 # The tree builder would give the memories a macro tree of their own, clocked
 # apart from the registers that talk to them. Their clock pins leave the net
-# for the build and then join the leaf net of the nearest register cluster.
+# for the build and get leaf buffers of their own afterwards.
 set memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $macros} {
@@ -16,9 +16,46 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$main_flavour \
-    -buf_list [list BUFx4_ASAP7_75t_$main_flavour BUFx8_ASAP7_75t_$main_flavour BUFx12_ASAP7_75t_$main_flavour] \
-    -sink_clustering_enable -repair_clock_nets
+# tree
+# SLVT BUFx12 throughout, with M5 wire estimates (set_flow_parasitics). In
+# LVT the six levels that 5,700 sinks need came to about 230 ps from the pin,
+# beyond the lane's 225. The tree's 200 buffers are a small part of the SLVT
+# share.
+set clock_buffer BUFx12_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+    -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets
+
+# The tree builder balances the clock gates' subtrees against the registers
+# with delay buffers. One that it puts between the clock pin and the register
+# tree made every ungated register about 30 ps late at the slow corner, and
+# the gated ones 45 ps early at the fast corner, so it is taken out again.
+# Those at gate leaves stay.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getBTerms]] == 0} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    puts "clock delay buffer $name removed"
+}
 
 # a clock buffer fed from the clock port through buffers and inverters only
 proc ungated {inst} {
@@ -44,7 +81,7 @@ proc ungated {inst} {
 }
 
 # the nearest ungated clock buffer that drives registers
-proc leaf_net_near {x y} {
+proc leaf_near {x y} {
     set best NULL
     set best_distance 1e18
     foreach inst [[ord::get_db_block] getInsts] {
@@ -66,18 +103,55 @@ proc leaf_net_near {x y} {
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
         if {$drives_registers && $distance < $best_distance && [ungated $inst]} {
             set best_distance $distance
-            set best [$output getNet]
+            set best $inst
         }
     }
     return $best
 }
 
+# memory leaves
+# A memory clock pin on a register leaf net comes out later than the
+# registers and slows them too. Each memory clock pin gets a buffer of its
+# own instead, a twin of the nearest ungated leaf buffer placed in front of
+# the pin. A pin loads 25 fF, more than a leaf's twenty registers, and the
+# twin's wire is longer, so the twin is fed one level above that leaf, from
+# its parent's input net. The memories' clocks are ungated, like the twin's
+# source.
+set clearance [ord::microns_to_dbu [expr {$macro_halo_x + 1.0}]]
 foreach iterm $memory_clock_pins {
+    set memory [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
-    set net [leaf_net_near $x $y]
-    if {$net eq "NULL"} {
-        error "no ungated clock leaf for [[$iterm getInst] getName]"
+    set leaf [leaf_near $x $y]
+    if {$leaf eq "NULL"} {
+        error "no ungated clock leaf for [$memory getName]"
     }
+
+    # in front of the pin edge, outside the keep-out
+    set box [$memory getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set buffer_x [expr {[$box xMin] - $clearance}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $clearance}]
+    }
+
+    set name [$memory getName]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set parent NULL
+    foreach sink [[[$leaf findITerm A] getNet] getITerms] {
+        if {[$sink isOutputSignal]} {
+            set parent [$sink getInst]
+        }
+    }
+    if {$parent eq "NULL"} {
+        error "clock leaf [$leaf getName] has no driving buffer"
+    }
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts "memory clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    puts "memory clock $name: twin of [$leaf getName], fed from the input of [$parent getName]"
 }
+global_connect

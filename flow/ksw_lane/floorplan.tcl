@@ -90,13 +90,20 @@ proc under_strap {y margin} {
     return [expr {$phase > $low - $margin && $phase < $high + $margin}]
 }
 
+# Slots stay 1 um clear of the south and north edges: the router found no
+# way into an M6 pin at the die corner (DRT-0255).
+set edge_clearance 1.0
 set slots {}
 for {set base 0.0} {$base + 0.192 < $die_height} {set base [expr {$base + 0.192}]} {
     set y6 [expr {$base + 0.016}]
+    set y4 [expr {$base + 0.108}]
+    if {$y6 < $edge_clearance || $y4 > $die_height - $edge_clearance} {
+        continue
+    }
     if {![under_strap $y6 0.1]} {
         lappend slots [list M6 $y6]
     }
-    lappend slots [list M4 [expr {$base + 0.108}]]
+    lappend slots [list M4 $y4]
 }
 
 # clock slot

@@ -3,6 +3,11 @@
 set design ksw_lane
 set clock_port core_clk
 set clock_period_ps 1000
+
+# Logic mapping target, in ps. The mapper sees neither the 30 ps of clock
+# uncertainty, the 5% late derate (about 50), a scan flop's clock-to-output
+# and setup (about 105) nor the wires, so it gets 800 of the 1,000.
+set synth_delay_target_ps 800
 set macros {fakeram_256x64 fakeregfile_128x64}
 
 # cell flavours, the first one for flops, ties and taps

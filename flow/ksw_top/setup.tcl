@@ -3,6 +3,11 @@
 set design ksw_top
 set clock_port core_clk
 set clock_period_ps 1000
+
+# Logic mapping target, in ps, as for the lane: the mapper sees neither the
+# clock uncertainty, the late derate, the scan flops nor the wires, so it gets
+# 800 of the 1,000.
+set synth_delay_target_ps 800
 set macros {}
 
 # Hardened lanes: black boxes in synthesis, linked in layout to the views

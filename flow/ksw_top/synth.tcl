@@ -11,8 +11,14 @@ $lane_settings eval {source flow/ksw_lane/setup.tcl}
 set lane_macros [$lane_settings eval {set macros}]
 interp delete $lane_settings
 
+# The shared script maps multiplications with the Booth pass. The top's only
+# one is the correction unit's t * u partial product (29 x 6 bits), which the
+# plain array maps about 30 ps faster at the slow corner, so the top drops it.
 rename yosys yosys_command
 proc yosys {args} {
+    if {[lindex $args 0] eq "synth"} {
+        set args [lsearch -all -inline -not -exact $args -booth]
+    }
     if {[lindex $args 0] eq "read_slang"} {
         foreach macro $::lane_macros {
             yosys_command read_liberty -lib $::kit/lib/NLDM/$macro.lib

@@ -48,8 +48,10 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEW_FILES) $(call signature,$(T
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$(FLOW_LIB) flow/lib/pdn.tcl $(TOP_SETUP) flow/ksw_top/pdn.tcl)
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/lib/pdn.tcl
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/lib/place.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/lib/place.tcl
+# The top places by its own script, which moves the result ports' edge slices
+# to the east edge after global placement.
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
+	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
 
 # package bumps as the sign-off configuration's feed points
 top-bumps: $(TOP)/3_pdn.odb

@@ -10,6 +10,7 @@ set_flow_dont_use
 # the block's tree, built by its own script
 source flow/$block/clock.tcl
 set_propagated_clock [all_clocks]
+detailed_placement
 
 # Port delays count from the tree's mean register arrival once it is built.
 set ::clock_tree_built 1
@@ -17,6 +18,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

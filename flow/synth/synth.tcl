@@ -86,7 +86,10 @@ foreach lib $cell_libs {
 # refuses the list when the buffer library comes first: read the files afresh,
 # in name order.
 yosys libcache -scl -disable
-yosys abc -D $clock_period_ps {*}$liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -constr $scratch/abc.constr
+if {![info exists synth_delay_target_ps]} {
+    set synth_delay_target_ps $clock_period_ps
+}
+yosys abc -D $synth_delay_target_ps {*}$liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -constr $scratch/abc.constr
 yosys setundef -zero
 yosys splitnets
 yosys opt_clean -purge

@@ -22,7 +22,12 @@ if {$view eq "LEF"} {
 if {$view ni {SS FF TT}} {
     error "lane_views: unknown view $view"
 }
-foreach flavour [concat $vt_flavours $fixed_flavours] {
+# Every flavour that the layout may hold, the repair's included: a cell
+# without its Liberty has no arcs, and the view then loses the paths through it.
+if {![info exists repair_flavours]} {
+    set repair_flavours {}
+}
+foreach flavour [concat $vt_flavours $fixed_flavours $repair_flavours] {
     foreach path [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${view}_nldm_*.lib*]] {
         if {![string match *DFFHQN* $path]} {
             read_liberty $path
@@ -62,10 +67,22 @@ foreach path [glob constraints/$block.*.sdc] {
     puts -nonewline $copy [join $kept \n]
     close $copy
 }
+
+# Stages from 5_cts on hold the tree, and the view's arcs then carry its
+# insertion delay from the clock pin to the registers.
+regexp {([0-9]+)_[^/]*$} [file tail $database] -> stage
+set tree_built [expr {$stage >= 5}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $stripped/$block.func.sdc
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # parasitics: extracted when a SPEF of this corner is given, else estimated
 source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
 } else {
