@@ -397,13 +397,19 @@ Top
 ~~~
 
 The top is square. The lanes stand in two columns of four, landscape, with
-12 um channels between the rows and a 10 um margin to the die edge. The spine
-between the columns holds all the top logic. With the lane above
+channels of at most 12 um between the rows and a 10 um margin to the die
+edge. The spine between the columns holds all the top logic. Lane rows step
+by 126.144 um, the largest multiple of the 0.192 um track grid that keeps a
+channel under 12 um, and a 4.32 um band of rows under the south lanes carries
+the clock from the south-west corner. With the lane above
 
 .. code-block:: text
 
-   height = 4 x 114.21 + 3 x 12 + 2 x 10 = 512.84 um
-   spine  = 512.84 - 2 x 10 - 2 x 171.34 = 150.16 um
+   channel     = 126.144 - 114.21                  = 11.93 um
+   lane rows   at y = 14.400 + 126.144 n            (10 um margin + 4.32 um band)
+   die         = 14.400 + 3 x 126.144 + 114.21 + 10  = 517.04, 517.05 um on the grid
+   west lanes  at x = 10.176, east lanes at x = 335.616
+   spine       = 335.616 - (10.176 + 171.342)       = 154.10 um
 
 Lane ``n`` sits in row ``n/2`` from the south, in the west column for even
 ``n``. West-column lanes are mirrored, so that every lane's pin edge faces the

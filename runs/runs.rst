@@ -71,3 +71,33 @@ sign-off run.
      -
      - 51.1%
      - lane-placement.rst
+   * - 6
+     - ksw_lane
+     - final, extracted
+     - +3.0
+     - 0
+     - +5.5
+     - 0
+     - 0 router, 12,777 stock deck markers
+     - 49.9%
+     - lane-route-signoff.rst
+   * - 7
+     - ksw_top
+     - placement, stale netlist
+     - -193.8
+     - -6,394
+     - +4.6
+     -
+     -
+     - 517.05 um square
+     - top-placement.rst
+   * - 8
+     - ksw_top
+     - placement
+     - -48.0
+     - -366
+     - -1.7
+     -
+     -
+     - spine 7.7%
+     - top-placement.rst

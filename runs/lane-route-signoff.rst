@@ -1,0 +1,67 @@
+Lane: clock tree to budget, detailed route and the first sign-off run
+=====================================================================
+
+Clock tree
+----------
+
+The first tree (LVT BUFx12, stock settings) gave 257 to 390 ps from the lane
+pin and 132 ps of spread, and its root delay buffer made ungated registers
+30 ps late at SS and gated ones 45 ps early at FF. The tree now uses SLVT
+BUFx12 buffers, drops that root buffer, and hangs each SRAM clock pin on its
+own buffer one level above the nearest ungated leaf (a memory clock pin loads
+25 fF). The project's own sink report (``flow/lib/clock_report.tcl``, every
+sink at SS, no derates, the pin's driving cell left out) reads::
+
+   register  5640 sinks  min  176.5  mean  195.1  max  220.7  spread   44.2 ps
+   memory       4 sinks  min  177.4  mean  187.5  max  201.0  spread   23.6 ps
+
+at the tree stage, and after routing with extracted parasitics 168.2 to
+198.6 ps (30.4 ps spread). 1,105 sinks then sit up to 6.8 ps below the 175 ps
+floor, because the routed clock wires are about 12 ps faster than the M5
+estimate that the tree is built on. That miss is listed.
+
+Hold buffers fell from 5,189 to 3,822. Of the scan pairs that straddle two
+clock leaves, 2,301 of 3,746 missed hold before repair, against none of the
+1,890 pairs on one leaf, so ordering each chain by clock leaf after the tree
+would remove most of the rest. About 170 SRAM input pins need the memories'
+50 ps hold time whatever the skew.
+
+Timing by stage
+---------------
+
+==========================  ================  ==============  ===========
+stage                       SS setup WNS/TNS  hold SS / FF    cells
+==========================  ================  ==============  ===========
+place (ABC target 800 ps)   -42.1 / -129 ps   +11.3 / -7.9    54,643
+clock tree, repaired        -0.3 / -0.3       +26.6 / +9.0    59,087
+global route, repaired      -1.2 / -1.8       +28.1 / +10.0   59,285
+final, extracted            +3.0 / 0          +26.3 / +5.5    59,285
+==========================  ================  ==============  ===========
+
+Detailed route finished with 0 violations, 248,714 um of wire and 536,737
+vias in 36 minutes on 8 threads. The worst remaining endpoint is still the OR
+of the low carry-save sum bits in the multipliers (``carry_low``).
+
+Sign-off
+--------
+
+``signoff run signoff/ksw_lane.toml -j 6`` (15 minutes) ended FAIL with 24
+checks passed, among them equiv, rtl, crossings, routing, drc, lvs, ir,
+slack and clocks::
+
+   setup_slack_ns 0.003   hold_slack_ns 0.0055   clock_skew_ns 0.0242
+   ir_drop_pct 0.962      power_mw 50.3          utilisation_pct 49.93
+   logic_cells 50193      placed_cells 59285     router_violations 0
+
+and four failed:
+
+* gatesim: ``ksw_top_seq.sv:296: Assertion failed ... result credits of lane 1
+  over the buffer depth`` at time 0, from every random and all-ones start.
+  The top's checks ran before any reset had acted. They are now armed by the
+  first reset cycle (RTL change, assertions only).
+* structure: eight ``[[allow]]`` names (ignored key bits) matched nothing,
+  because synthesis keeps no register on them. The entries were removed.
+* electrical: ``38 pins over; worst u_result_fifo.entry[149]$_DFF_P_/D
+  0.3469 ns (at most 0.32)`` at SS, 8 at FF. The global-route stage now runs
+  repair_design with a 10% slew margin. Not yet rebuilt.
+* record: runs/signoff.csv has no row yet.
