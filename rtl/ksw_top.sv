@@ -8,7 +8,9 @@ module ksw_top #(
 ) (
   input  logic                      core_clk,
   input  logic                      apb_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                      core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                      apb_rst_n,
 
   input  logic                      digit_valid,
@@ -165,9 +167,17 @@ module ksw_top #(
   logic [3:0]  digit_count;
   logic [31:0] digit_head;
 
+  // Checks in the units run only while core_rst_n is high, since a
+  // simulation may start from any register state and the reset pin is low
+  // from the start. The signal drives nothing but assertions.
+  logic checks_enable;
+
+  assign checks_enable = core_rst_n;
+
   ksw_top_digit u_digit (
     .core_clk(core_clk),
     .reset_active(unit_reset[UNIT_DIGIT]),
+    .checks_enable(checks_enable),
     .port_reset(port_reset),
     .scan_en(scan_en),
     .digit_valid(digit_valid),
@@ -202,6 +212,7 @@ module ksw_top #(
     ksw_top_key u_key (
       .core_clk(core_clk),
       .reset_active(unit_reset[UNIT_KEY]),
+      .checks_enable(checks_enable),
       .port_reset(port_reset),
       .scan_en(scan_en),
       .key_valid(key_valid[lane]),
@@ -262,6 +273,7 @@ module ksw_top #(
   ) u_seq (
     .core_clk(core_clk),
     .reset_active(unit_reset[UNIT_SEQ]),
+    .checks_enable(checks_enable),
     .start(start),
     .digits(digits),
     .tiles(tiles),

@@ -5,6 +5,7 @@
 module ksw_top_digit (
   input  logic        core_clk,
   input  logic        reset_active,
+  input  logic        checks_enable,
   input  logic        port_reset,
   input  logic        scan_en,
 
@@ -132,22 +133,9 @@ module ksw_top_digit (
     end
   end
 
-  // The checks start once the reset has acted, since a simulation may begin
-  // from any register state. The flag drives nothing else and is removed by
-  // synthesis.
-  /* verilator lint_off PROCASSINIT */
-  logic checks_armed = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge core_clk) begin
-    if (reset_active) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
   // checks
   always_ff @(posedge core_clk) begin
-    if (checks_armed && !reset_active) begin
+    if (checks_enable && !reset_active) begin
       assert (!pop || count != 4'd0)
         else $error("digit buffer read while empty");
       assert (!open || allowance == 8'd0 || (allowance == 8'd1 && accept))

@@ -11,6 +11,7 @@ module ksw_top_seq #(
 ) (
   input  logic                 core_clk,
   input  logic                 reset_active,
+  input  logic                 checks_enable,
 
   input  logic                 start,
   input  logic [3:0]           digits,
@@ -276,19 +277,6 @@ module ksw_top_seq #(
     end
   end
 
-  // The checks start once the reset has acted, since a simulation may begin
-  // from any register state. The flag drives nothing else and is removed by
-  // synthesis.
-  /* verilator lint_off PROCASSINIT */
-  logic checks_armed = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge core_clk) begin
-    if (reset_active) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
   // result credits
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_credit
     localparam logic [5:0] RESERVE = (lane == 0) ? 6'd1 : 6'd2;
@@ -302,7 +290,7 @@ module ksw_top_seq #(
     end
 
     always_ff @(posedge core_clk) begin
-      if (checks_armed && !reset_active) begin
+      if (checks_enable && !reset_active) begin
         assert (!lead_issue || credit[lane] >= RESERVE)
           else $error("result credits of lane %0d below zero", lane);
         assert (credit[lane] + {5'd0, credit_return[lane]} <= CREDITS)
@@ -313,7 +301,7 @@ module ksw_top_seq #(
 
   // checks
   always_ff @(posedge core_clk) begin
-    if (checks_armed && !reset_active) begin
+    if (checks_enable && !reset_active) begin
       assert (!main_a_issue || ({1'b0, pair[7:1]} < lead_count && state == DOWN))
         else $error("main command issued without its lead read");
       assert (!(main_a_issue && digit_issue))
