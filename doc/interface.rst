@@ -169,7 +169,9 @@ Each reset must last at least 40 ns (4 apb_clk periods) and at least 12
 core_clk cycles. From the fifth core_clk edge after ``core_rst_n`` falls until
 ``core_rst_n`` rises, ``digit_ready``, ``key_ready`` and ``result_valid`` are
 low, and no stream takes or gives a word while any logic behind its port is in
-reset. An APB access that the core has not performed before its reset ends
+reset. A reset held low from power-up has no falling edge to synchronize, so
+there the ports are low from the twelfth core_clk edge, the minimum reset
+length, at the latest. An APB access that the core has not performed before its reset ends
 with PSLVERR. An access that starts more than 8 apb_clk cycles after
 ``core_rst_n`` rises is served normally, as is one that starts in the first
 apb_clk cycle after ``apb_rst_n`` rises (the bridge takes a transfer that is

@@ -276,6 +276,17 @@ module ksw_tb;
   always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
 
   // core reset monitor: edge k after core_rst_n falls sees reset_cycles == k - 1
+  // A reset held from power-up has no falling edge for the synchronizer to
+  // see, so the ports are judged only from the minimum reset length there.
+  bit core_rst_n_seen_high = 1'b0;
+  int port_reset_edge;
+
+  assign port_reset_edge = core_rst_n_seen_high ? PORT_RESET_EDGE : RESET_CYCLES;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) core_rst_n_seen_high <= 1'b1;
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       reset_cycles <= reset_cycles + 1;
@@ -284,7 +295,7 @@ module ksw_tb;
       reset_cycles <= 0;
       if (release_edges < RELEASE_EDGES) release_edges <= release_edges + 1;
     end
-    if ((!core_rst_n && reset_cycles >= PORT_RESET_EDGE - 1) || (core_rst_n && release_edges < RELEASE_EDGES)) begin
+    if ((!core_rst_n && reset_cycles >= port_reset_edge - 1) || (core_rst_n && release_edges < RELEASE_EDGES)) begin
       if (digit_ready) fail($sformatf("digit_ready high %s", reset_phase()));
       if (key_ready != '0) fail($sformatf("key_ready %b %s", key_ready, reset_phase()));
       if (result_valid != '0) fail($sformatf("result_valid %b %s", result_valid, reset_phase()));
