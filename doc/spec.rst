@@ -180,8 +180,9 @@ A pass issues its first pair exactly ``T_COMMIT + 1`` cycles after it is
 opened, if its bank is full by then, and otherwise as soon as it is. The
 digit port takes the coefficients of a pass only once the pass is opened, and
 at most 128 of them. So in a gapless run the first coefficient of each digit
-pass is taken ``T_COMMIT`` cycles before that pass's first pair, and the port
-shows the pass spacing directly: 256 cycles within a tile.
+pass is taken a fixed number of cycles before that pass's first pair (five
+in the design), and the port shows the pass spacing directly: 256 cycles
+within a tile.
 
 The key flow latencies are tied together. Let ``K`` be the cycles from a key
 word's acceptance at the port to the lane's input register, ``λ`` the cycles
@@ -232,8 +233,7 @@ Each lane has a result FIFO of ``RESULT_DEPTH`` words. The sequencer counts
 credits in result words, one counter for each lane, since each result stream
 has its own ready. It issues a lead read for coefficient ``c`` only when lane 0
 has one free word and every other lane has two, and reserves them at that
-point. A credit returns for each word that leaves a
-lane. The main stream is committed at the lead read, so it never finds a full
+point. A credit returns for each word that leaves a lane. The main stream is committed at the lead read, so it never finds a full
 FIFO.
 
 Pass gaps and tile period

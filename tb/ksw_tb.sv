@@ -302,10 +302,10 @@ module ksw_tb;
     end
   end
 
-  wire reset_drop = !core_rst_n && reset_cycles == PORT_RESET_EDGE - 1;
+  wire reset_drop = !core_rst_n && reset_cycles == port_reset_edge - 1;
 
   // stream totals are judged from the edge at which the ports must be low
-  wire judged = core_rst_n || reset_cycles >= PORT_RESET_EDGE - 1;
+  wire judged = core_rst_n || reset_cycles >= port_reset_edge - 1;
 
   // run totals
   always @(posedge core_clk) begin
