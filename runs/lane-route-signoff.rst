@@ -65,3 +65,11 @@ and four failed:
   0.3469 ns (at most 0.32)`` at SS, 8 at FF. The global-route stage now runs
   repair_design with a 10% slew margin. Not yet rebuilt.
 * record: runs/signoff.csv has no row yet.
+
+After the fixes, ``--only structure`` passed 7 of 7 items, and ``--only
+gatesim`` passed 22 of 22 (synthesized and final netlists, three random starts
+and all ones, 352 s). Two more causes came out on the way: a one-cycle reset
+pulse of random origin at time 0 cleared some units and not others, so the
+top's checks now run only while ``core_rst_n`` is high; and a reset held from
+power-up gives the synchronizer no falling edge, so the bench judges the
+ports of that reset from the twelfth edge. Electrical and record stay open.

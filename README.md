@@ -12,7 +12,9 @@ all. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. The lane partition is routed to GDS and
 its first whole sign-off run passes 24 checks, among them equivalence, DRC,
-LVS, static IR drop and slack, and fails four (see signoff/pending). The top
+LVS, static IR drop and slack. Of the four it failed, gate-level simulation
+and structure pass on re-runs after fixes; electrical (38 slew pins) and the
+record stay open (see signoff/pending). The top
 is placed at 1.0 GHz with its lanes as hardened blocks; its clock tree,
 routing and sign-off run are the next work.
 
