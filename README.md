@@ -70,8 +70,8 @@ set-up script makes a run-time copy under build/ without the withdrawn
     make lane-final      # lane: synthesis to the final database and GDS
     make top-place       # top: lane views, synthesis, floorplan, placement
 
-The test command is `bash .ci/run`, which runs `make ci-function` and
-`make ci-flow` side by side. Results land in build/, which can be a link to a
+The test command is `make ci`, which is `make ci-function` and
+`make ci-flow`; `.ci/run` starts those two side by side. Results land in build/, which can be a link to a
 cache folder. The project's own checks stand beside `signoff` where it does
 not measure a target: the floorplan checks (tests/check_floorplan.tcl,
 tests/check_top_floorplan.py), the withdrawn-shape check
