@@ -46,3 +46,9 @@ reason = "bits 31:28 and 63:60 of a result word are 0 by the word format"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no reset synchronizer for test_mode to bypass"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "ksw_lane_result_fifo"
+text = ["if (push && full)"]
+reason = "the top's sequencer reserves a word's room (40 credits per lane) before its lead read, and the 38 entries fill only while both output slice registers hold words, so no word arrives at a full FIFO; the assertion inside checks this in every run"

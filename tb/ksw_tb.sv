@@ -23,6 +23,7 @@ module ksw_tb;
   localparam int APB_RECOVERY = 8;
   localparam real APB_DRIVE = 1.0;
   localparam int STATUS_POLLS = 100;
+  localparam real SLOW_CORE_PERIOD = 17.0;
   localparam logic [31:0] ID_VALUE = 32'h4B53_0108;
 
   localparam logic [11:0] ID_ADDR = 12'h000;
@@ -1367,6 +1368,42 @@ module ksw_tb;
     expect_read(STATUS_ADDR, 32'h2);
     write_ok(STATUS_ADDR, 32'h2);
     expect_read(STATUS_ADDR, 32'h0);
+
+    slow_core_accesses();
+  endtask
+
+  // Back-to-back accesses with core_clk slower than apb_clk. The core then drops
+  // its acknowledge late, so each new access must wait in the bridge for it.
+  task automatic slow_core_accesses();
+    real period;
+    int target;
+    logic [31:0] value;
+    period = core_period;
+    core_period = SLOW_CORE_PERIOD;
+    wait_cycles(2);
+
+    for (int i = 0; i < 6; i++) begin
+      target = modulus_index(2 * i + 3, i % 3);
+      value = (32'h0135_7913 * (i + 1) + config_mem[target]) & config_mask(target);
+      write_ok(config_address(target), value);
+      shadow[target] = value;
+      expect_read(config_address(target), value);
+    end
+    write_ok(T_ADDR, 32'h000A_BCDE);
+    shadow[2] = 32'h000A_BCDE;
+    write_error(TILES_ADDR, 32'h0, 4'b1111);
+    read_error(12'h10C);
+    write_error(config_address(modulus_index(4, 1)), 32'h0000_0456, 4'b0111);
+    expect_read(T_ADDR, shadow[2]);
+    check_some_registers(32'h0);
+    for (int i = 0; i < 6; i++) begin
+      target = modulus_index(2 * i + 3, i % 3);
+      expect_read(config_address(target), shadow[target]);
+    end
+
+    core_period = period;
+    wait_cycles(20);
+    expect_read(ID_ADDR, ID_VALUE);
   endtask
 
   // watchdog

@@ -25,8 +25,8 @@ test-xcheck:
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/ksw_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ksw_top
-	signoff run signoff/ksw_lane.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ksw_lane
+	signoff run signoff/ksw_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ksw_top
+	signoff run signoff/ksw_lane.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/ksw_lane
 
 # constraints and taps before routing, on the placed lane and the top netlist
 signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v
