@@ -124,6 +124,9 @@ check-floorplan: $(CHECK_DB)
 check-withdrawn:
 	bash tests/check_withdrawn.sh $(CHECK_DIRS)
 
-# top level, lane views, tests and landing checks
+# top level, lane views, own checks, hand-off views and sign-off, tests and
+# landing checks
 include flow/ksw_top/top.mk
+include flow/check/checks.mk
+include flow/signoff.mk
 include tests/tests.mk
