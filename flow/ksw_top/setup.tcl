@@ -22,6 +22,10 @@ set vt_flavours {L}
 # flavours that only cells instantiated in the RTL use (the clock gate)
 set fixed_flavours {R}
 
+# Flavours that timing repair and the clock tree may use. The specification
+# allows SLVT on at most 28% of the cells; each stage reports the share.
+set repair_flavours {SL}
+
 set site asap7sc7p5t
 set tap_distance 25
 
@@ -44,12 +48,28 @@ set place_density_margin 0.10
 # Scan: four chains on core_clk and one on apb_clk, on the scan port bits
 # that the lanes leave free.
 set scan_chains {core_clk 4 apb_clk 1}
+
+# The test ports are timed and buffered free of the case analysis, so that
+# scan_en's 8,000 loads get a buffer tree and the shift paths hold repair.
+set free_test_ports {scan_en test_mode}
 set scan_swap_script flow/dft/scan_swap.tcl
 set scan_stitch_script flow/dft/scan_stitch.tcl
 
-# Clock trunk: repeaters of the root buffer's size at most this far apart
-set clock_buffer BUFx12f_ASAP7_75t_L
-set clock_repeat_distance 70.0
+# Clock trunk: SLVT repeaters at most this far apart on wide wires. The
+# trees below the taps use SLVT buffers too, as the lanes' trees do, so that
+# both follow the corners alike.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_repeat_distance 250.0
+set register_buffer BUFx12_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# The top's registers are balanced to the lanes' mean register arrival, which
+# the lane's final clock report gives as 182.6 ps from its pin at SS
+# (flow/lib/clock_report.tcl on the routed lane). Delay buffers are added in
+# front of each row's register tree, at most delay_line_limit of them.
+set lane_clock_mean_ps 182.6
+set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_line_limit 24
 
 # repair margins after the tree, ps
 set setup_margin 0
@@ -59,6 +79,9 @@ set hold_margin 10
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# global routing: share of each layer's tracks held back for detailed routing
+set routing_adjustment 0.25
 
 # Power grid. Bumps of each rail stand bump_pitch apart, and each column of
 # 16 um pads has a group of M9 straps under it (offsets from the pad centre).

@@ -8,13 +8,16 @@ TOP_SDC ?= constraints/ksw_top.func.sdc
 TOP_CPUS ?= $(shell echo $$(( $$(nproc) - $(THREADS) ))-$$(( $$(nproc) - 1 )))
 PINNED = taskset -c $(TOP_CPUS)
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-bumps check-top-floorplan
+.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds \
+	top-timing top-bumps check-top-floorplan
 
 # lane views
-# From the lane's latest database. Each corner's Liberty is written in a
-# session of its own.
-LANE_VIEW_DB ?= $(lastword $(sort $(wildcard $(LANE)/[0-9]_*.odb)))
-VIEW_ENV = BLOCK=ksw_lane KIT=$(KIT) VIEWS=$(LANE_VIEWS) VIEW_DB=$(LANE_VIEW_DB) THREADS=$(THREADS)
+# From the routed lane and its extracted parasitics. Each corner's Liberty is
+# written in a session of its own.
+LANE_VIEW_DB ?= $(LANE)/6_final.odb
+LANE_VIEW_SPEF ?= $(if $(filter %6_final.odb,$(LANE_VIEW_DB)),$(LANE)/6_final.spef)
+VIEW_ENV = BLOCK=ksw_lane KIT=$(KIT) VIEWS=$(LANE_VIEWS) VIEW_DB=$(LANE_VIEW_DB) VIEW_SPEF=$(LANE_VIEW_SPEF) \
+    THREADS=$(THREADS)
 LANE_VIEW_FILES := $(LANE_VIEWS)/ksw_lane.lef $(foreach corner,SS FF TT,$(LANE_VIEWS)/ksw_lane_$(corner).lib)
 VIEW_INPUTS = $(call signature,$(LANE_VIEWS)/signature/$(1),flow/views/lane_views.tcl flow/ksw_lane/setup.tcl $(wildcard constraints/ksw_lane.*.sdc))
 
@@ -36,6 +39,11 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/6_grt.odb
+top-route: $(TOP)/6_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # The lanes are black boxes here, linked later to their views.
 $(TOP)/1_synth.v: $(KIT)/.done $(call signature,$(TOP)/signature/synth,flow/ksw_top/synth.tcl flow/synth/synth.tcl $(TOP_SETUP) flow/ksw_lane/setup.tcl $(RTL_FILES))
@@ -52,6 +60,36 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$
 # to the east edge after global placement.
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) flow/ksw_top/clock.tcl $(TOP_SDC))
+	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/5_cts.log flow/lib/cts.tcl
+
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_SETUP) $(TOP_SDC))
+	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_grt.log flow/lib/grt.tcl
+
+$(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl $(TOP_SETUP))
+	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
+
+# 6_final.odb comes with its DEF, netlist, SPEF and picture.
+$(TOP)/6_final.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/final,$(FLOW_LIB) flow/lib/final.tcl $(TOP_SETUP))
+	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_final.log flow/lib/final.tcl
+
+# The lanes come in as their own GDS, the memories inside them stay black
+# boxes.
+TOP_LEFS = $(LANE_LEFS) $(LANE_VIEWS)/ksw_lane.lef
+TOP_GDS = $(LANE_GDS) $(LANE)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds $(call signature,$(TOP)/signature/gds,flow/lib/gds.py)
+	$${PYTHON_EXE:-python3} flow/lib/gds.py $(KIT) $(TOP)/6_final.def ksw_top $@.tmp.gds \
+	    $(TOP_LEFS) -- $(TOP_GDS) > $(TOP)/logs/6_gds.log
+	mv $@.tmp.gds $@
+
+# timing of the final top in each mode, on its extracted parasitics
+top-timing: $(TOP)/6_final.odb
+	for mode in func shift; do \
+	    $(TOP_ENV) SDC=constraints/ksw_top.$$mode.sdc MODE=$$mode \
+	        $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_timing_$$mode.log flow/lib/timing.tcl; \
+	done
 
 # package bumps as the sign-off configuration's feed points
 top-bumps: $(TOP)/3_pdn.odb
