@@ -73,3 +73,51 @@ pulse of random origin at time 0 cleared some units and not others, so the
 top's checks now run only while ``core_rst_n`` is high; and a reset held from
 power-up gives the synchronizer no falling edge, so the bench judges the
 ports of that reset from the twelfth edge. Electrical and record stay open.
+
+Rebuild and signed-off run
+--------------------------
+
+The lane was rebuilt from placement with the slew repair at global route
+(``make lane-gds``, 8 threads, 58 minutes, detailed route 41 of them).
+repair_design found 7 slew violations on routed wires and inserted 11
+buffers. Timing by stage:
+
+==========================  ================  ==============  ===========
+stage                       SS setup WNS/TNS  hold SS / FF    cells
+==========================  ================  ==============  ===========
+global route, repaired      -1.2 / -2.5 ps    +28.1 / +9.7    59,296
+final, extracted            +10.7 / 0         +26.6 / +6.3    59,296
+==========================  ================  ==============  ===========
+
+The first whole run (``signoff run signoff/ksw_lane.toml -j 7 --record``)
+failed only where the pending list still held rows for electrical and
+record, which nothing failed under any more (``nothing fails under the
+pending row ksw_lane:electrical: remove the row``). With both rows removed
+the second run passed::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS ksw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   setup_slack_ns 0.0107   hold_slack_ns 0.0063   clock_skew_ns 0.0237
+   port_skew_ns 0.0116     clock_slew_ps 33.1     ir_drop_pct 0.962
+   power_mw 50.3           utilisation_pct 49.94  router_violations 0
+   lines_percent 100       branches_percent 100   drc_violations 0
+
+Notes of that run: the SRAM paths rest on the memories' typical-only views,
+so their slack is an estimate; ASAP7 has no LVS deck, so lvs traced the
+metal and vias to the cells' pins and extracted no device; the DRC deck ran
+on 44 of the die's 216 windows.
+
+The own clock report on this database still finds the floor missed
+(``make lane-clock CLOCK_DB=build/ksw_lane/6_final.odb``)::
+
+   register  5640 sinks  min  171.9  mean  182.8  max  198.2  spread   26.2 ps
+   memory       4 sinks  min  168.1  mean  171.4  max  177.0  spread    8.8 ps
+   budget 175 to 225 ps, spread at most 50 ps: 968 sinks outside, spread 30.0 ps, fail
+
+The tree is the same as before, so the cause is the same. Hold buffers and
+the scan order by clock leaf were not changed in this rebuild.

@@ -101,3 +101,13 @@ sign-off run.
      -
      - spine 7.7%
      - top-placement.rst
+   * - 9
+     - ksw_lane
+     - final, extracted, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.3
+     - 0
+     - 0 router, 0 judged by sign-off
+     - 49.9%
+     - lane-route-signoff.rst
