@@ -418,8 +418,14 @@ so every lane pin lands on a top routing track. Keys enter at the north end of
 the spine and run south. The digit enters from the west through the channel
 between rows 1 and 2 to the spine centre, where the sequencer, the correction
 unit and the broadcast root sit. Results leave the spine eastward through the
-channels between the east lanes. APB enters at the south end of the spine.
-Signals use M1 to M7. M8 and M9 carry power only.
+channels between the east lanes. Each lane's result stream keeps all its pins
+in one channel, three lanes in the south and north channels and two in the
+middle one, on M2, M4 and M6. The result edge registers stand at the east side
+of the spine, level with their pins, so that only the port wires run through
+the channel. A channel is 11.93 um high and has no room for the registers as
+well, because the lanes beside it leave no horizontal track free. APB enters
+at the south end of the spine. Signals use M1 to M7. M8 and M9 carry power
+only.
 
 Power
 ~~~~~
@@ -450,6 +456,20 @@ The top's own registers are balanced to the mean arrival at the lanes'
 registers. Port budgets count from the mean clock arrival at the registers at
 both levels, so the neighbouring units must clock their port registers at
 the same mean latency (see `Integration`_).
+
+The trunk is built by script, not by the tree builder. From the port a buffer
+drives the clock east along the band of rows under the south lanes to the
+spine, up the spine to the middle of the lane stack, and from there it halves
+the rows twice, so every row tap is the same wire length from the port (about
+690 um). At each tap three buffers stand side by side: one drives the west
+lane's clock pin, one the east lane's, 74 um away on either side, and one
+roots the tree of the top's registers in that row. The repeaters are SLVT
+BUFx16f at most 250 um apart, on wires of twice the width and spacing. With
+LVT repeaters every 70 um the trunk took 501 ps to the lane pins, about half
+of it in the repeaters. The tree builder hangs the top's registers and clock
+gates below the register buffers, and a line of SLVT BUFx4 in front of each
+row's register tree brings that row's mean arrival to the lanes' pins plus
+the lane's own mean latency (182.6 ps from the lane's final clock report).
 
 Integration
 -----------

@@ -195,23 +195,27 @@ foreach parity {0 1} {
 }
 place_pin_span $key_pins north $spine_low $spine_high {M5}
 
-# Result streams on the east edge, lane by lane from the south, spread over
-# the channels between the east lanes.
+# Result streams on the east edge, in the channels between the east lanes.
+# Each lane's stream stays whole in one channel, lanes in order from the
+# south (3, 2 and 3 lanes for eight lanes in three channels): a stream split
+# over two channels left its edge slice's shared control with wires over a
+# lane, where no horizontal track is free.
 set result_width [expr {[llength [port_bits result_data]] / $lane_count}]
-set result_pins {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    lappend result_pins result_valid\[$lane\] result_ready\[$lane\]
-    for {set bit 0} {$bit < $result_width} {incr bit} {
-        lappend result_pins result_data\[[expr {$lane * $result_width + $bit}]\]
-    }
-}
 set channel_count [llength $channels]
-set per_channel [expr {([llength $result_pins] + $channel_count - 1) / $channel_count}]
-set first 0
-foreach span $channels {
-    set last [expr {min($first + $per_channel, [llength $result_pins]) - 1}]
-    place_pin_span [lrange $result_pins $first $last] east {*}$span {M4 M6}
-    set first [expr {$last + 1}]
+set channel_pins [lrepeat $channel_count {}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set channel [expr {int(round(($lane + 0.5) * $channel_count / $lane_count - 0.5))}]
+    set pins [lindex $channel_pins $channel]
+    lappend pins result_valid\[$lane\] result_ready\[$lane\]
+    for {set bit 0} {$bit < $result_width} {incr bit} {
+        lappend pins result_data\[[expr {$lane * $result_width + $bit}]\]
+    }
+    lset channel_pins $channel $pins
+}
+# A channel of three lanes has 198 pins, which M4 and M6 alone cannot hold
+# at every second track, so M2 takes a third of them.
+foreach span $channels pins $channel_pins {
+    place_pin_span $pins east {*}$span {M4 M6 M2}
 }
 
 # APB, resets and test ports on the south edge at the end of the spine

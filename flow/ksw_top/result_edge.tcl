@@ -1,11 +1,14 @@
 # Result edge slices, moved after global placement
-# The global placer leaves each lane's east edge slice in the spine, about
-# 300 um from its ports, which the output budget does not cover. Its flops
-# and clock gates go beside their ports in the east channels (data bit i
-# beside result_data bit i, control beside result_valid), and the logic that
-# only they read goes with them. The channels' soft blockage binds only the
-# global placer, so the detailed placer legalizes them there. The placer's
-# own timing repair has buffered their nets already.
+# The global placer leaves each lane's east edge slice deep in the spine,
+# about 300 um from its ports, which the output budget does not cover. Its
+# flops and clock gates go to the east side of the spine, level with their
+# ports in the east channels (data bit i level with result_data bit i,
+# control with result_valid), and the logic that only they read goes with
+# them. From there only the port wires run east through the channel. With
+# the slices in the channels themselves, a channel of 11.93 um held about 350
+# wires and a dense cluster of cells at its east end, and global routing
+# overflowed by 155,600 over the east lanes. Timing repair, which runs after
+# this script, buffers the port wires.
 proc port_location {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -15,9 +18,15 @@ proc port_location {name} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the spine's east side, outside the east lanes' halo
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set edge_x [expr {[$core xMax] - [ord::microns_to_dbu 2.0]}]
+set edge_x [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+        set edge_x [expr {min($edge_x, [[$inst getBBox] xMin])}]
+    }
+}
+set edge_x [expr {$edge_x - [ord::microns_to_dbu [expr {$lane_halo + 1.0}]]}]
 set edge_step [ord::microns_to_dbu 1.5]
 set moved [dict create]
 # Instance names keep the netlist's escapes (g_result\[0\]...).

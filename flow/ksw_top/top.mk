@@ -58,7 +58,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$
 
 # The top places by its own script, which moves the result ports' edge slices
 # to the east edge after global placement.
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl flow/ksw_top/result_edge.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) flow/ksw_top/clock.tcl $(TOP_SDC))
