@@ -484,3 +484,14 @@ Port budgets are met against the mean clock arrival at this block's port
 registers. The NTT unit, the key fetch unit and the result consumer must clock
 their own port registers at that same mean latency, within the 100 ps skew
 limit, or give the difference back from their own budgets.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d84c16f ("Enable the top's checks from the reset
+pin, not from a register"), the last change to rtl/. The layouts and sign-off
+runs of both levels are built from it. A later change to rtl/ needs a reason
+from a report, a review finding or a failing test, and is then made as an ECO
+patch (eco/) that make applies to a copy, so that the frozen RTL still
+rebuilds its database. Coverage (90% of lines and branches) runs in the
+landing checks from this freeze on.

@@ -4,8 +4,8 @@ TOP := $(BUILD)/ksw_top
 LANE_VIEWS := $(LANE)/views
 TOP_SDC ?= constraints/ksw_top.func.sdc
 
-# Runs are pinned to the last THREADS processors.
-TOP_CPUS ?= $(shell echo $$(( $$(nproc) - $(THREADS) ))-$$(( $$(nproc) - 1 )))
+# Runs are pinned to the last THREADS processors that this process may use.
+TOP_CPUS ?= $(shell python3 -c "import os; cpus = sorted(os.sched_getaffinity(0)); print(','.join(map(str, cpus[-$(THREADS):])))")
 PINNED = taskset -c $(TOP_CPUS)
 
 .PHONY: lane-views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds \
