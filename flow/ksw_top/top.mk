@@ -67,7 +67,7 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLO
 $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_SETUP) $(TOP_SDC))
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_grt.log flow/lib/grt.tcl
 
-$(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl $(TOP_SETUP))
+$(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl flow/ksw_top/route.tcl $(TOP_SETUP))
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
 
 # 6_final.odb comes with its DEF, netlist, SPEF and picture.
