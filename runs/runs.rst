@@ -111,3 +111,53 @@ sign-off run.
      - 0 router, 0 judged by sign-off
      - 49.9%
      - lane-route-signoff.rst
+   * - 10
+     - ksw_top
+     - global route, slices in the channels
+     - 
+     - 
+     - 
+     - 155,600 (3 iterations)
+     - 
+     - spine 7%
+     - top-route.rst
+   * - 11
+     - ksw_top
+     - placement, final pin plan
+     - -50.9
+     - -108
+     - -1.6
+     - 
+     - 
+     - spine 7%
+     - top-route.rst
+   * - 12
+     - ksw_top
+     - clock tree
+     - -51.3
+     - -151
+     - +9.5
+     - 
+     - 
+     - 
+     - top-route.rst
+   * - 13
+     - ksw_top
+     - global route
+     - -27.2
+     - -858
+     - +7.5
+     - 0
+     - 
+     - 
+     - top-route.rst
+   * - 14
+     - ksw_top
+     - detailed route, wide trunk, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 43 after 11 iterations
+     - 
+     - top-route.rst

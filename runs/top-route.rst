@@ -53,3 +53,45 @@ slice's control crossed lane 3 vertically. Each lane's stream now keeps its
 pins in one channel (3, 2 and 3 lanes, on M2, M4 and M6)::
 
    Total         16479916       1296084            7.86%             5 /  6 / 45
+
+Timing to global route
+----------------------
+
+Flow reports (SS setup with 5% OCV, FF hold, estimated wires):
+
+==========================  ================  ==============
+stage                       SS setup WNS/TNS  hold SS / FF
+==========================  ================  ==============
+place                       -50.9 / -108 ps   +22.0 / -1.6
+clock tree, repaired        -51.3 / -151      +18.5 / +9.5
+global route, repaired      -27.2 / -858      +21.8 / +7.5
+==========================  ================  ==============
+
+The failing paths all start at the reset register ``u_reset.unit_rst_n[0]``
+and end at ``u_bcast.lane_corr_data``, the row stage of the correction
+broadcast: the register's net spans the spine from the south to the north
+rows through twelve buffers, and the last wire into the row register runs
+about 170 ps. SLVT is open to repair at the top now, and the 48 ps of the
+correction unit's partial products that failed the previous placement are
+met. At the tree stage the lane pins see 335.2 to 338.8 ps, and the row
+delay lines needed 0 to 1 buffers to bring the top's registers to the
+lanes' mean (row means 512.5 to 539.1 ps against 519.2 ps), all on
+placement estimates.
+
+Detailed routing
+----------------
+
+The first detailed route (8 threads) fell from 3,014 violations after the
+first iteration to 226 after the fifth, and then stayed at 43 from the
+tenth. Its report after ten iterations::
+
+     39 violation type: Rect Only
+      3 violation type: Short
+      1 violation type: Metal Spacing
+
+Every Rect Only marker lies on a trunk net (``clock_lane_1``,
+``clock_south_1``, ``core_clk`` and others) on M4 or M5, at the bends and
+via ends of the double-width wires, which ASAP7's rectangle-only rule on
+those layers does not allow. The run was stopped. The trunk now keeps its
+non-default rule through global routing, so the tracks beside it stay free,
+and is routed at the normal width (``flow/ksw_top/route.tcl``).

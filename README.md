@@ -8,37 +8,43 @@ lane partition `ksw_lane`, each with two 28-bit moduli, two Montgomery
 multipliers, two 256x64 key banks and two 128x64 accumulators, 32 SRAMs in
 all. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![routed lane](runs/img/ksw_lane_route.png)
+![placed top](runs/img/ksw_top_place.png)
 
-The design is **not signed off**. The lane partition is routed to GDS and
-its first whole sign-off run passes 24 checks, among them equivalence, DRC,
-LVS, static IR drop and slack. Of the four it failed, gate-level simulation
-and structure pass on re-runs after fixes; electrical (38 slew pins) and the
-record stay open (see signoff/pending). The top
-is placed at 1.0 GHz with its lanes as hardened blocks; its clock tree,
-routing and sign-off run are the next work.
+The design is **not signed off**. The lane partition is signed off: its whole
+`signoff` run gives SIGNOFF PASS (runs/lane-route-signoff.rst). The top, with
+the lanes as hardened blocks, has its clock trunk and trees and is globally
+routed without overflow; its detailed routing, GDS, sign-off run and the flat
+timing across both levels are the next work (runs/top-route.rst). Every miss
+stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | digit tile cycles | 256 | 256 | bench `+test=workload` |
 | tile period, 15 digits | | 4,122 cycles | bench `+test=workload` |
 | correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane | tests/rtl `corr_align_tb` |
-| mutants caught, all / control | 85% / 70% | 100% / 90% | `signoff --only mutants` |
-| lane setup / hold slack, routed, extracted | 0 ps | +3.0 ps SS / +5.5 ps FF | lane sign-off run |
+| coverage, lines / branches | 90% / 90% | 100% / 100% (4 points excluded with reasons) | `signoff --only coverage`, both levels |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | `signoff --only mutants` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane sign-off run |
+| lane setup / hold slack, extracted | 0 ps | +10.7 ps SS / +6.3 ps FF | lane sign-off run |
 | lane utilization, aspect | 52%, 1.5:1 | 49.9%, 171.34 x 114.21 um | lane sign-off run |
-| lane clock, pin to flops | 175 to 225 ps, skew 50 ps | 168.2 to 198.6 ps, skew 24.2 ps | lane sign-off run, own clock report |
+| lane clock, pin to flops | 175 to 225 ps, skew 50 ps | 168.1 to 198.2 ps, skew 23.7 ps | own clock report, lane sign-off run |
 | lane static IR drop | 1% | 0.96% | lane sign-off run |
-| SLVT share | at most 28% of cells | lane 1.5%, top 0% | flow reports |
-| top setup slack, placed | 0 ps | -48 ps SS | top placement |
-| top clock to lane pins | 330 ps, matched within 20 ps | not built; 288 ps in an M7 trunk estimate | top placement |
-| top static IR drop | 2% | not run | |
+| lane power | | 50.3 mW (SRAMs 27.8 mW at the given estimates) | lane sign-off run |
+| SLVT share | at most 28% of cells | lane 1.5%, top 5.7% at global route | flow reports |
+| top setup / hold slack | 0 ps | -27.2 ps SS / +7.5 ps FF at global route (estimates) | top global route |
+| top clock to lane pins | 330 ps, matched within 20 ps | 335.2 to 338.8 ps on placement estimates | top clock tree stage |
+| insertion delay, skew (flat) | 595 ps, 100 ps | not run, the top is not routed yet | own flat timing |
+| top static IR drop | 2% | not run |  |
 | channels, top shape | 12 um, square | 11.93 um, 517.05 um square | own floorplan check |
-| cells | about 232,000 | lane 53,216 synthesized, top 34,796 | synthesis |
+| top global route | no overflow | 0 overflow | top global route |
+| cells | about 232,000 | lane 53,216 synthesized, top 34,847 | synthesis |
 
-The runs behind each figure are recorded in runs/. The synthesized size is
-nearly twice the requirements' estimate, mainly because each lane holds ten
-28 x 28 bit products; eight lanes are kept, since six would cut the modulus
-chain (runs/lane-synthesis.rst).
+The SRAM figures rest on the memories' typical-only Liberty and are
+estimates. The synthesized size is nearly twice the requirements' estimate,
+mainly because each lane holds ten 28 x 28 bit products; eight lanes are
+kept, since six would cut the modulus chain (runs/lane-synthesis.rst).
+
+The RTL is frozen at commit d84c16f (see the specification, RTL freeze).
 
 ## Layout of the repository
 
@@ -48,32 +54,44 @@ chain (runs/lane-synthesis.rst).
 | rtl/ | SystemVerilog, one module per file; rtl/models has our SRAM models |
 | model/ | reference model and the generator of tests/cases |
 | tb/ | the self-checking top-level testbench |
-| tests/ | unit and RTL tests, four-state and scan shift simulations, own checks |
+| tests/ | unit and RTL tests, four-state and scan shift simulations, floorplan checks |
 | constraints/ | SDC per level and mode |
 | kit/ | the kit set-up script |
-| flow/ | the flow's Tcl library and the per-block files |
+| flow/ | the flow's Tcl library, the per-block files, own checks (flow/check) and views |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| runs/ | run table, run records, layout pictures |
+| runs/ | run table, run records, layout pictures, recorded sign-off figures |
 
 ## Tools
 
-The project needs the installed `signoff` command (sign-off), OpenROAD, Yosys
-with read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
-The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`; the kit
-set-up script makes a run-time copy under build/ without the withdrawn
-`fakeram_256x128`.
+The project needs the installed `signoff` command (sign-off), OpenROAD and
+OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and
+Python 3 with pytest. The ASAP7 platform of OpenROAD-flow-scripts is read
+from `$FLOW_HOME`; the kit set-up script makes a run-time copy under build/
+without the withdrawn `fakeram_256x128`.
 
 ## Use
 
     make test            # model, unit, bench, RTL and four-state tests
     make ci              # the landing checks
-    make lane-final      # lane: synthesis to the final database and GDS
-    make top-place       # top: lane views, synthesis, floorplan, placement
+    make lane-gds        # lane: synthesis to the final database and GDS
+    make top-gds         # top: lane views, synthesis to the final database and GDS
+    make views           # hand-off views of both levels in build/views
+    make signoff         # both levels from scratch to GDS, signoff on each, own checks
 
 The test command is `make ci`, which is `make ci-function` and
-`make ci-flow`; `.ci/run` starts those two side by side. Results land in build/, which can be a link to a
-cache folder. The project's own checks stand beside `signoff` where it does
-not measure a target: the floorplan checks (tests/check_floorplan.tcl,
-tests/check_top_floorplan.py), the withdrawn-shape check
-(tests/check_withdrawn.sh), the scan shift simulation (tests/scan), the
-four-state simulation (tests/xcheck) and the RTL tests (tests/rtl).
+`make ci-flow`; `.ci/run` starts those two side by side. Results land in
+build/, which can be a link to a cache folder.
+
+`make signoff` takes hours. It rebuilds both levels, runs `signoff` on the
+lane and then on the top, and runs the project's own checks where `signoff`
+does not measure a target: flat timing across both levels in both modes at
+SS and FF with the clock insertion delay and skew (flow/check/flat_timing.tcl),
+the SLVT share per level and in all (flow/check/vt_share.py), the floorplan
+checks of both levels (tests/check_floorplan.tcl, tests/check_top_floorplan.py),
+the withdrawn-shape check (tests/check_withdrawn.sh), the lane's clock budget
+(flow/lib/clock_report.tcl), the scan shift simulation through every chain of
+both final netlists (tests/scan), the four-state simulation (tests/xcheck) and
+the RTL tests with the correction alignment (tests/rtl). It fails unless both
+levels print SIGNOFF PASS and every own check passes. The constraints set no
+clock-path slew limit, so no own clock-pin slew check is needed; `signoff`
+judges clock slew in its clocks check.
