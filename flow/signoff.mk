@@ -78,7 +78,7 @@ SIGNOFF_JOBS ?= 7
 # hours in Icarus, so it starts first and runs beside the others, which run
 # in turn.
 SIGNOFF_LEVELS := signoff-ksw_lane signoff-ksw_top
-SIGNOFF_OWN := flat-timing vt-share lane-floorplan top-floorplan withdrawn lane-clock \
+SIGNOFF_OWN := flat-timing lane-pins vt-share lane-floorplan top-floorplan withdrawn lane-clock \
     scan-shift-lane scan-shift-top four-state rtl-tests
 SIGNOFF_ITEMS := $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_IN_TURN := $(filter-out scan-shift-top,$(SIGNOFF_ITEMS))
@@ -118,6 +118,9 @@ signoff-item-signoff-ksw_top:
 
 signoff-item-flat-timing:
 	@$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing)
+
+signoff-item-lane-pins:
+	@$(call signoff_item,lane-pins,$(SUBMAKE) lane-pins)
 
 signoff-item-vt-share:
 	@$(call signoff_item,vt-share,$(SUBMAKE) vt-share VT_LANE_DB=$(LANE)/6_final.odb VT_TOP_DB=$(TOP)/6_final.odb)

@@ -48,3 +48,12 @@ flat-timing:
 	    done; \
 	done; \
 	exit $$failed
+
+# clock arrival at the lane pins of the routed top
+PINS_DB ?= $(BUILD)/ksw_top/6_final.odb
+PINS_SPEF ?= $(BUILD)/ksw_top/6_final.spef
+
+.PHONY: lane-pins
+
+lane-pins:
+	KIT=$(KIT) PINS_DB=$(PINS_DB) PINS_SPEF=$(PINS_SPEF) openroad -no_init -exit flow/check/lane_pins.tcl
