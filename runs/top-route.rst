@@ -73,7 +73,7 @@ broadcast: the register's net spans the spine from the south to the north
 rows through twelve buffers, and the last wire into the row register runs
 about 170 ps. SLVT is open to repair at the top now, and the 48 ps of the
 correction unit's partial products that failed the previous placement are
-met. At the tree stage the lane pins see 335.2 to 338.8 ps, and the row
+met. At the tree stage the lane pins see 335.2 to 338.8 ps with the 5% late derate (319.1 to 322.5 ps without, flow/check/lane_pins.tcl on the globally routed top), and the row
 delay lines needed 0 to 1 buffers to bring the top's registers to the
 lanes' mean (row means 512.5 to 539.1 ps against 519.2 ps), all on
 placement estimates.

@@ -32,7 +32,7 @@ stands in signoff/pending with its figure.
 | lane power | | 50.3 mW (SRAMs 27.8 mW at the given estimates) | lane sign-off run |
 | SLVT share | at most 28% of cells | lane 1.5%, top 5.7% at global route | flow reports |
 | top setup / hold slack | 0 ps | -27.2 ps SS / +7.5 ps FF at global route (estimates) | top global route |
-| top clock to lane pins | 330 ps, matched within 20 ps | 335.2 to 338.8 ps on placement estimates | top clock tree stage |
+| top clock to lane pins | 330 ps, matched within 20 ps | 319.1 to 322.5 ps on placement estimates, no derates | own lane pin check, top global route |
 | insertion delay, skew (flat) | 595 ps, 100 ps | not run, the top is not routed yet | own flat timing |
 | top static IR drop | 2% | not run |  |
 | channels, top shape | 12 um, square | 11.93 um, 517.05 um square | own floorplan check |
@@ -86,6 +86,7 @@ build/, which can be a link to a cache folder.
 lane and then on the top, and runs the project's own checks where `signoff`
 does not measure a target: flat timing across both levels in both modes at
 SS and FF with the clock insertion delay and skew (flow/check/flat_timing.tcl),
+the clock arrival at the lane pins (flow/check/lane_pins.tcl),
 the SLVT share per level and in all (flow/check/vt_share.py), the floorplan
 checks of both levels (tests/check_floorplan.tcl, tests/check_top_floorplan.py),
 the withdrawn-shape check (tests/check_withdrawn.sh), the lane's clock budget
