@@ -95,3 +95,34 @@ via ends of the double-width wires, which ASAP7's rectangle-only rule on
 those layers does not allow. The run was stopped. The trunk now keeps its
 non-default rule through global routing, so the tracks beside it stay free,
 and is routed at the normal width (``flow/ksw_top/route.tcl``).
+
+The second detailed route (14 threads, from the same global route) ended
+with 0 violations after 14 iterations (16,768 after the initial pass, 2,931
+after the first, 174 after the fifth) in 67 minutes.
+
+Two faults came out after routing. The trunk's buffers and their output nets
+had the same names (``clock_lane_7`` and others), which a Verilog netlist
+cannot hold, so the scan shift simulation could not compile the final
+netlist. ``flow/ksw_top/clock.tcl`` now names each such net ``NAME_net``; the
+routed database of this run had its 23 nets renamed by the same rule before
+the final stage, with no change to any shape.
+
+The trunk at normal width misses the lane pin budget. ``make lane-pins`` on
+the final top with its extracted parasitics (SS, no derates)::
+
+   g_lane[0].u_lane/core_clk     329.9 ps
+   g_lane[1].u_lane/core_clk     348.5 ps
+   g_lane[2].u_lane/core_clk     333.9 ps
+   g_lane[3].u_lane/core_clk     350.5 ps
+   g_lane[4].u_lane/core_clk     329.5 ps
+   g_lane[5].u_lane/core_clk     328.5 ps
+   g_lane[6].u_lane/core_clk     320.2 ps
+   g_lane[7].u_lane/core_clk     339.8 ps
+   ... 320.2 to 350.5 ps, spread 30.3 ps, limit 330 ps and 20 ps: fail
+
+The path to lane 7 shows where it goes: the 74 um run from the buffer beside
+the tap to the lane pin, now thin, takes 36 ps and reaches the pin with a
+115 ps slew, and the 250 um runs take 47 to 68 ps each. The next tree should
+drive each lane pin from a buffer at the pin end of its run, as the first
+trunk did, and keep the wide wires on M6 and M7, where no rectangle-only
+rule applies, with double spacing below.

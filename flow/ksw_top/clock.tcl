@@ -9,14 +9,15 @@ set lane_buffer_offset [ord::microns_to_dbu 2.0]
 set register_master [[ord::get_db] findMaster $register_buffer]
 
 # Clock buffer at (x, y) in DBU, driven by a net. The trunk is kept from
-# repair (below), so that the lanes' pins stay matched.
+# repair (below), so that the lanes' pins stay matched. Its output net gets a
+# name of its own, since a netlist cannot give a net and an instance one name.
 proc place_clock_buffer {name x y input {master ""}} {
     global block trunk_master
     if {$master eq ""} {
         set master $trunk_master
     }
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
