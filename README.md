@@ -8,7 +8,7 @@ lane partition `ksw_lane`, each with two 28-bit moduli, two Montgomery
 multipliers, two 256x64 key banks and two 128x64 accumulators, 32 SRAMs in
 all. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![placed top](runs/img/ksw_top_place.png)
+![routed top](runs/img/ksw_top_route.png)
 
 The design is **not signed off**. The lane partition is signed off: its whole
 `signoff` run gives SIGNOFF PASS (runs/lane-route-signoff.rst). The top, with
