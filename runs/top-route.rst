@@ -126,3 +126,31 @@ the tap to the lane pin, now thin, takes 36 ps and reaches the pin with a
 drive each lane pin from a buffer at the pin end of its run, as the first
 trunk did, and keep the wide wires on M6 and M7, where no rectangle-only
 rule applies, with double spacing below.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final top and lane netlists with their
+extracted parasitics (every lane instance annotated, 0 unannotated drivers
+with a load), one mode and corner per session::
+
+   func  SS  setup core_clk WNS  -69.7 ps, 117 failing endpoints
+   func  SS  insertion delay max 554.4 ps, skew 151.9 ps
+   func  FF  hold  core_clk WNS  -19.5 ps, 10 failing endpoints
+   shift SS  hold  core_clk -18.5 ps, apb_clk -7.0 ps (one endpoint each)
+   shift FF  hold  core_clk -19.5 ps, apb_clk -10.6 ps
+
+   insertion delay of core_clk at SS, from the port, no derates
+     top                  7921 sinks  min  402.5  mean  494.8  max  548.3 ps
+     g_lane[0].u_lane     5646 sinks  min  498.3  mean  513.3  max  528.7 ps
+     g_lane[3].u_lane     5646 sinks  min  524.1  mean  539.1  max  554.4 ps
+     g_lane[6].u_lane     5646 sinks  min  488.4  mean  503.5  max  518.8 ps
+
+The insertion delay is within 595 ps everywhere. The skew is not: the top's
+own registers spread over 146 ps, because the tree builder does not balance
+the gated branches below the row roots against the ungated ones, and the
+delay lines balance only each row's mean. The hold misses come from that
+spread too. The worst starts at ``g_key[7].u_key.lane_valid``, clocked at
+294.5 ps at FF, and ends in lane 7's input register at 421.8 ps. The setup
+misses are the reset-to-broadcast paths of the global route, now -69.7 ps
+with the extracted wires.

@@ -12,9 +12,10 @@ all. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The design is **not signed off**. The lane partition is signed off: its whole
 `signoff` run gives SIGNOFF PASS (runs/lane-route-signoff.rst). The top, with
-the lanes as hardened blocks, has its clock trunk and trees and is globally
-routed without overflow; its detailed routing, GDS, sign-off run and the flat
-timing across both levels are the next work (runs/top-route.rst). Every miss
+the lanes as hardened blocks, is routed to GDS without router violations.
+Flat timing across both levels misses setup by 69.7 ps, hold by 19.5 ps and
+the 100 ps skew limit, all from the top's register trees and one reset path,
+and the lane clock pins miss their budget (runs/top-route.rst). Every miss
 stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
@@ -30,13 +31,13 @@ stands in signoff/pending with its figure.
 | lane clock, pin to flops | 175 to 225 ps, skew 50 ps | 168.1 to 198.2 ps, skew 23.7 ps | own clock report, lane sign-off run |
 | lane static IR drop | 1% | 0.96% | lane sign-off run |
 | lane power | | 50.3 mW (SRAMs 27.8 mW at the given estimates) | lane sign-off run |
-| SLVT share | at most 28% of cells | lane 1.5%, top 5.7% at global route | flow reports |
-| top setup / hold slack | 0 ps | -27.2 ps SS / +7.5 ps FF at global route (estimates) | top global route |
-| top clock to lane pins | 330 ps, matched within 20 ps | 319.1 to 322.5 ps on placement estimates, no derates | own lane pin check, top global route |
-| insertion delay, skew (flat) | 595 ps, 100 ps | not run, the top is not routed yet | own flat timing |
+| SLVT share | at most 28% of cells | lane 1.48%, top 5.68%, whole block 1.89% | own SLVT check, final databases |
+| setup / hold slack across both levels | 0 ps | -69.7 ps SS / -19.5 ps FF (missed) | own flat timing, extracted |
+| top clock to lane pins | 330 ps, matched within 20 ps | 320.2 to 350.5 ps (missed) | own lane pin check, final top |
+| insertion delay, skew | 595 ps, 100 ps | 554.4 ps, 151.9 ps (skew missed) | own flat timing, SS |
 | top static IR drop | 2% | not run |  |
 | channels, top shape | 12 um, square | 11.93 um, 517.05 um square | own floorplan check |
-| top global route | no overflow | 0 overflow | top global route |
+| top routing | no overflow, no violations | 0 overflow, 0 router violations | top global and detailed route |
 | cells | about 232,000 | lane 53,216 synthesized, top 34,847 | synthesis |
 
 The SRAM figures rest on the memories' typical-only Liberty and are
