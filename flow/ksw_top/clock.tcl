@@ -300,7 +300,10 @@ foreach lane_pin $lane_pins {
     puts [format "lane pin %s: %.1f ps" $lane_pin [get_property [get_pins $lane_pin] arrival_max_rise]]
 }
 
-# row taps and trunk buffers kept as well, now that the delay lines hang on them
+# Row taps and trunk buffers kept as well, now that the delay lines hang on
+# them. Their supply pins are joined first, since global_connect leaves a
+# kept instance alone.
+global_connect
 set_dont_touch [get_cells $trunk_insts]
 foreach name $tap_nets {
     set_dont_touch [get_nets $name]
