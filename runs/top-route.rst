@@ -154,3 +154,34 @@ spread too. The worst starts at ``g_key[7].u_key.lane_valid``, clocked at
 294.5 ps at FF, and ends in lane 7's input register at 421.8 ps. The setup
 misses are the reset-to-broadcast paths of the global route, now -69.7 ps
 with the extracted wires.
+
+Sign-off run
+------------
+
+``signoff run signoff/ksw_top.toml -j 10`` on the final top (lanes by their
+views, LEF and GDS). Of the checks it reached in this session, these pass in
+substance (their only failing item was a pending row under which nothing
+failed any more, and the rows are removed): equiv, rtl, placement, macros,
+power, lvs, corners and parasitics; lock, size, design, bench, coverage and
+mutants pass outright. The misses::
+
+   OPEN  gatesim      0 of 22 items passed
+         %Error: ksw_lane_control.sv:124: Assertion failed in ksw_tb.dut.u_g_lane[7].u_lane.u_control.no_reducer_conflict
+   OPEN  structure    unread_input: 9 unread inputs not listed (apb_paddr[0], apb_paddr[1], apb_pprot[0] ...)
+   OPEN  grid         pins: 36 supply pins are on no net of their kind: clock_south_1/VDD ...
+   OPEN  ir           the current of clock_south_1, clock_trunk_south_1, clock_spine_2 and 15 more cannot be counted
+   OPEN  crossings    logic ahead of u_apb.apb_prdata[0] joins u_regs.ack_error, u_regs.ack_rdata[0] and can glitch
+   OPEN  electrical   slew/func/SS: 106 pins over; worst g_key[5].u_key.lane_data[55]$_DFF_P_/SI 0.5491 ns (at most 0.32)
+                      port_buffers: 37 ports meet logic with no buffer or pad between: scan_in[0] ...
+   OPEN  slack        setup/func/SS: -0.069683 ns, u_reset.unit_rst_n[0]$_DFF_P_/QN to u_bcast.lane_corr_data[62]$_DFF_P_/D
+                      hold/func/FF: -0.008812 ns, digit_data[0] to u_digit.port_data[0]$_DFF_P_/D
+                      hold/shift/SS: -0.039531 ns, scan_in[32] to u_regs.ack_rdata[10]$_SDFFE_PP0P_/SI
+
+The gate-level runs stop on a lane assertion from every random start while
+the top's netlist is equivalent to its RTL: the lane's checks are armed by
+its reset input, which the top's randomly started reset tree drives, so they
+fire before the lane has been reset. The grid and ir misses are the trunk
+buffers, which were kept from changes before global_connect joined their
+supply pins (the clock script now joins them first). The checks drc,
+routing, clocks, sdc, constrained, exceptions, levels and record had not
+finished when the session ended, and stay listed.

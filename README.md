@@ -15,8 +15,11 @@ The design is **not signed off**. The lane partition is signed off: its whole
 the lanes as hardened blocks, is routed to GDS without router violations.
 Flat timing across both levels misses setup by 69.7 ps, hold by 19.5 ps and
 the 100 ps skew limit, all from the top's register trees and one reset path,
-and the lane clock pins miss their budget (runs/top-route.rst). Every miss
-stands in signoff/pending with its figure.
+and the lane clock pins miss their budget (runs/top-route.rst). The top's
+first sign-off run passes equivalence, LVS and the RTL checks and misses
+gate-level simulation, structure, grid, IR, crossings, electrical and slack;
+its DRC, routing and clock checks had not finished when this was written.
+Every miss stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +38,7 @@ stands in signoff/pending with its figure.
 | setup / hold slack across both levels | 0 ps | -69.7 ps SS / -19.5 ps FF (missed) | own flat timing, extracted |
 | top clock to lane pins | 330 ps, matched within 20 ps | 320.2 to 350.5 ps (missed) | own lane pin check, final top |
 | insertion delay, skew | 595 ps, 100 ps | 554.4 ps, 151.9 ps (skew missed) | own flat timing, SS |
-| top static IR drop | 2% | not run |  |
+| top static IR drop | 2% | not judged: 18 clock trunk buffers had no supply net | top sign-off run |
 | channels, top shape | 12 um, square | 11.93 um, 517.05 um square | own floorplan check |
 | top routing | no overflow, no violations | 0 overflow, 0 router violations | top global and detailed route |
 | cells | about 232,000 | lane 53,216 synthesized, top 34,847 | synthesis |
