@@ -182,6 +182,13 @@ the top's netlist is equivalent to its RTL: the lane's checks are armed by
 its reset input, which the top's randomly started reset tree drives, so they
 fire before the lane has been reset. The grid and ir misses are the trunk
 buffers, which were kept from changes before global_connect joined their
-supply pins (the clock script now joins them first). The checks drc,
-routing, clocks, sdc, constrained, exceptions, levels and record had not
-finished when the session ended, and stay listed.
+supply pins (the clock script now joins them first). Later in the
+run sdc, constrained and exceptions passed in substance, and clocks missed::
+
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.087571 ns (at most 0.05), g_result[7].u_result.u_edge_slice.skid_valid$_SDFFE_PP0P_/CLK at 0.4045, mean 0.492
+                      slew/func/TT: 300.26 ps (at most 60), g_result[2].u_result.u_edge_slice.skid_valid$_SDFFE_PP0P_/CLK; 35 of 8057 pins over
+
+The clock-pin slew follows from leaving the tree builder's wire repair off
+for the top: the result edge slices hang on long unbuffered leaf wires. The
+checks drc, routing, levels and record had not finished when the session
+ended, and stay listed.

@@ -16,9 +16,10 @@ the lanes as hardened blocks, is routed to GDS without router violations.
 Flat timing across both levels misses setup by 69.7 ps, hold by 19.5 ps and
 the 100 ps skew limit, all from the top's register trees and one reset path,
 and the lane clock pins miss their budget (runs/top-route.rst). The top's
-first sign-off run passes equivalence, LVS and the RTL checks and misses
-gate-level simulation, structure, grid, IR, crossings, electrical and slack;
-its DRC, routing and clock checks had not finished when this was written.
+first sign-off run passes equivalence, LVS, the RTL checks and the
+constraint checks and misses gate-level simulation, structure, grid, IR,
+crossings, electrical, slack and clocks; its DRC and routing checks had not
+finished when this was written.
 Every miss stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
