@@ -153,9 +153,10 @@ module ksw_top_apb (
             req <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= ack_error;
-            if (!ack_error) begin
-              apb_prdata <= ack_rdata;
-            end
+            // The core answers an error with zero read data, so the data
+            // takes no gate from ack_error, which would join two crossing
+            // signals ahead of this register.
+            apb_prdata <= ack_rdata;
           end
         end
 

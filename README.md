@@ -49,7 +49,8 @@ estimates. The synthesized size is nearly twice the requirements' estimate,
 mainly because each lane holds ten 28 x 28 bit products; eight lanes are
 kept, since six would cut the modulus chain (runs/lane-synthesis.rst).
 
-The RTL is frozen at commit d84c16f (see the specification, RTL freeze).
+The RTL is frozen at commit d84c16f; the one change since, to the APB read
+data path, and its reason are listed in the specification (RTL freeze).
 
 ## Layout of the repository
 
