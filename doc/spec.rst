@@ -461,15 +461,24 @@ The trunk is built by script, not by the tree builder. From the port a buffer
 drives the clock east along the band of rows under the south lanes to the
 spine, up the spine to the middle of the lane stack, and from there it halves
 the rows twice, so every row tap is the same wire length from the port (about
-690 um). At each tap three buffers stand side by side: one drives the west
-lane's clock pin, one the east lane's, 74 um away on either side, and one
-roots the tree of the top's registers in that row. The repeaters are SLVT
-BUFx16f at most 250 um apart, on wires of twice the width and spacing. With
+690 um). Each tap drives three buffers: one at the pin end of each lane's
+74 um run, west and east, and one beside the tap that roots the tree of the
+top's registers in that row. The lane pins are thus driven from 2 um away,
+and the long runs hang on the tap, whose two halves are alike. The repeaters
+are SLVT BUFx16f at most 250 um apart, on wires of twice the spacing. With
 LVT repeaters every 70 um the trunk took 501 ps to the lane pins, about half
-of it in the repeaters. The tree builder hangs the top's registers and clock
-gates below the register buffers, and a line of SLVT BUFx4 in front of each
-row's register tree brings that row's mean arrival to the lanes' pins plus
-the lane's own mean latency (182.6 ps from the lane's final clock report).
+of it in the repeaters.
+
+The tree builder hangs the top's registers and clock gates below the register
+buffers and builds a tree behind each clock gate. Wire repair then splits the
+trees' long nets, with the trunk kept from it. The builder balances each
+listed net on its own, so a register behind a gate comes a gate and a tree
+later than one on the row's own tree. The clock script then balances the
+leaves. Each buffer or gate that drives registers, and whose registers are
+early against the lanes' mean register arrival (the lane pins plus 182.6 ps,
+the lane's own mean latency from its final clock report), gets a line of
+SLVT BUFx2 delay buffers in front of its clock input. A late leaf is left as
+it is.
 
 Integration
 -----------

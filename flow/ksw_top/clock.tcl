@@ -1,6 +1,6 @@
 # ksw_top clock: a balanced trunk from the south-west port into the spine,
-# a tap at each lane row, built trees below each tap, and a delay line that
-# brings the top's registers to the lanes' mean arrival
+# a tap at each lane row, built trees below each tap, and delay buffers that
+# bring the top's register leaves to the lanes' mean arrival
 
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
@@ -84,8 +84,7 @@ foreach iterm $sinks {
 # and up the spine to the root at the middle of the lane stack. From there
 # the trunk halves the rows at each level, so every row tap is the same
 # distance from the port. The trunk is about 800 um long, so its repeaters
-# are SLVT and its wires twice the width and spacing: with LVT repeaters on
-# plain wires it took 501 ps to the lane pins.
+# are SLVT: with LVT repeaters it took 501 ps to the lane pins.
 set core [$block getCoreArea]
 set band_y [$core yMin]
 set port_box [[$block findBTerm $clock_port] getBBox]
@@ -118,17 +117,18 @@ for {set row 0} {$row < $row_count} {incr row} {
 set row_taps [split_clock_rows clock_trunk $root $root_y $rows]
 
 # Row taps
-# Each tap drives three buffers beside it: one for each lane's clock pin,
-# the same distance to the west and to the east, and one that roots the tree
-# of the top's own registers in that row. The tap net stays short, so the
-# register tree does not load the lanes' branches unequally.
+# Each tap drives a buffer at the pin end of each lane's run, the same
+# distance to the west and to the east, and a buffer beside the tap that
+# roots the tree of the top's own registers in that row. With the lane
+# buffers beside the tap, each lane pin hung on a 74 um run of its own and
+# saw a 115 ps slew, and the eight pins spread over 30 ps once routed.
 set register_roots {}
 set register_nets {}
 foreach {row tap} $row_taps {
     foreach lane [lrange $lanes [expr {2 * $row}] [expr {2 * $row + 1}]] {
         lassign [[$lane findITerm $clock_port] getAvgXY] found pin_x pin_y
         set side [expr {$pin_x < $spine_x ? -1 : 1}]
-        set x [expr {$spine_x + $side * $lane_buffer_offset}]
+        set x [expr {$pin_x - $side * $lane_buffer_offset}]
         set name clock_lane_[lsearch -exact $lanes $lane]
         set net [place_clock_buffer $name $x $pin_y $tap]
         [$lane findITerm $clock_port] connect $net
@@ -153,7 +153,7 @@ foreach iterm $sinks {
     $iterm connect [lindex $register_nets $nearest]
 }
 
-# trunk on wide wires
+# Trunk nets
 set trunk_nets {}
 set trunk_insts {}
 foreach inst [$block getInsts] {
@@ -164,16 +164,20 @@ foreach inst [$block getInsts] {
 }
 lappend trunk_nets [$port_net getName]
 
-# The builder hangs the register trees on the row taps, so those nets and the
-# trunk's buffers stay open to it until the end. Every other trunk net is
-# kept from the builder's wire repair and from timing repair.
+# The builder hangs the register trees on the row taps, so those nets stay
+# open to it. Every other trunk net is kept from the builder and from timing
+# repair.
 set tap_nets [lmap {row tap} $row_taps {$tap getName}]
 foreach name $trunk_nets {
     if {$name ni $tap_nets} {
         set_dont_touch [get_nets $name]
     }
 }
-create_ndr -name clock_trunk -width *2 -spacing *2
+
+# The trunk gets twice the spacing, not the width. Double-width wires left 39
+# Rect Only markers at their bends and via ends on M4 and M5, which take
+# rectangles only, and were routed at the normal width in the end.
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
@@ -191,70 +195,137 @@ foreach inst [$block getInsts] {
     }
 }
 lappend tree_nets [[[$block findBTerm apb_clk] getNet] getName]
-# The builder's wire repair works on every clock net, and would split the
-# trunk's 250 um runs (or stop at the kept ones), so it is left off.
 clock_tree_synthesis -clk_nets $tree_nets \
     -root_buf $register_buffer \
     -buf_list $tree_buffers \
     -sink_clustering_enable
 
-# The builder's wire repair may have put a buffer on a row tap, which would
-# make that row's lanes late. Such a buffer is taken out again.
-foreach name $tap_nets {
-    set net [$block findNet $name]
-    set wire_buffers {}
+# Wire repair on the trees alone. The repair splits every clock net longer
+# than its limit (151 um here) and stops at a kept one, so the trunk is open
+# to it for this step, and the buffers that it puts on trunk nets are taken
+# out again: they would make the lanes behind them late. Without the repair,
+# the result edge slices hung on long leaf wires with a 300 ps clock slew at
+# TT.
+foreach name $trunk_nets {
+    if {$name ni $tap_nets} {
+        unset_dont_touch [get_nets $name]
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+proc wire_buffers {net} {
+    set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isOutputSignal] && [string match wire* [$inst getName]]} {
-            lappend wire_buffers $inst
+            lappend found $inst
         }
     }
-    foreach inst $wire_buffers {
-        set output [[$inst findITerm Y] getNet]
-        set loads {}
-        foreach load [$output getITerms] {
-            if {[$load getInst] ne $inst} {
-                lappend loads $load
+    return $found
+}
+
+# A run split more than once has buffers in series, so each net is cleared
+# until no wire buffer hangs on it.
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    while {[llength [set found [wire_buffers $net]]]} {
+        foreach inst $found {
+            set output [[$inst findITerm Y] getNet]
+            set loads {}
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inst} {
+                    lappend loads $load
+                }
             }
-        }
-        puts "clock wire buffer [$inst getName] taken off row tap $name"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        foreach load $loads {
-            $load connect $net
+            puts "clock wire buffer [$inst getName] taken off trunk net $name"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            foreach load $loads {
+                $load connect $net
+            }
         }
     }
 }
 
-# Register delay line
-# The lanes' registers see the clock about lane_clock_mean_ps after their
-# pins, and the top's registers only a few buffers after the row tap. Each
-# row's register tree therefore gets a line of delay buffers in front of its
-# root, one at a time, until the row's mean register arrival is within half
-# a buffer of the lanes' mean. The line is measured on placement estimates.
-proc register_pins {net} {
-    set pins {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
+# Trunk and row taps kept from here on. The buffers' supply pins are joined
+# first, since global_connect leaves a kept instance alone.
+global_connect
+set_dont_touch [get_cells $trunk_insts]
+foreach name $trunk_nets {
+    set_dont_touch [get_nets $name]
+}
+
+# Leaf balancing
+# The builder balances each listed net on its own, so the registers behind a
+# clock gate come a gate and a tree later than those on the row's own tree
+# (402 to 548 ps at the slow corner on the earlier top, with the row means
+# balanced). Every leaf driver of core_clk registers that is early against
+# the lanes' mean register arrival gets a line of delay buffers in front of
+# its clock input. The lanes' registers see the clock lane_clock_mean_ps
+# after their pins. All arrivals here are placement estimates.
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the clock port that a clock buffer or gate hangs from, through the tree
+proc clock_root {inst} {
+    while {1} {
+        set iterm [clock_input $inst]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
             }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|ICG|INV)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[string match SDF* $master]} {
-                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst $driver
+    }
+}
+
+# register clock pins by the instance that drives them
+proc register_leaves {} {
+    global block clock_port
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDF|DFF)} $master]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [[$iterm getInst] getName] [$inst getName]/CLK
             }
         }
     }
-    return $pins
+    set core_leaves [dict create]
+    dict for {driver pins} $leaves {
+        if {[clock_root [$block findInst $driver]] eq $clock_port} {
+            dict set core_leaves $driver $pins
+        }
+    }
+    return $core_leaves
 }
 
 proc mean_arrival {pins} {
@@ -265,46 +336,82 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-set_propagated_clock [all_clocks]
+# one more delay buffer between a leaf driver and its clock input net
+set delay_master [[ord::get_db] findMaster $delay_buffer]
+set delay_count 0
+proc add_delay {driver} {
+    global block delay_master delay_count
+    set inst [$block findInst $driver]
+    set input [clock_input $inst]
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    incr delay_count
+    set line [place_clock_buffer clock_delay_$delay_count [expr {$x + [$delay_master getWidth] / 2}] $y $net $delay_master]
+    $input disconnect
+    $input connect $line
+}
+
 estimate_parasitics -placement
 set lane_pins [lmap lane $lanes {expr {"[$lane getName]/$clock_port"}}]
 set lane_mean [expr {[mean_arrival $lane_pins] + $lane_clock_mean_ps}]
-set delay_master [[ord::get_db] findMaster $delay_buffer]
-set half_step 0.0
-foreach root $register_roots row $rows {
-    set pins [register_pins [[$root findITerm Y] getNet]]
-    set count 0
-    while {1} {
-        set mean [mean_arrival $pins]
-        if {$mean >= $lane_mean - $half_step || $count >= $delay_line_limit} {
-            break
-        }
-        # new buffer between the root buffer and its input
-        set input [[$root findITerm A] getNet]
-        lassign [$root getLocation] x y
-        incr count
-        set line [place_clock_buffer clock_delay_${row}_$count [expr {$x + [$delay_master getWidth] / 2}] $y $input $delay_master]
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect $line
-        estimate_parasitics -placement
-        set step [expr {[mean_arrival $pins] - $mean}]
-        set half_step [expr {$step / 2}]
-    }
-    puts [format "row %d: %d registers, %d delay buffers, mean arrival %.1f ps against the lanes' %.1f ps" \
-        $row [llength $pins] $count [mean_arrival $pins] $lane_mean]
-    if {$count >= $delay_line_limit} {
-        error "row $row: register delay line reached $delay_line_limit buffers"
-    }
-}
-foreach lane_pin $lane_pins {
-    puts [format "lane pin %s: %.1f ps" $lane_pin [get_property [get_pins $lane_pin] arrival_max_rise]]
+set leaves [register_leaves]
+set added [dict create]
+dict for {driver pins} $leaves {
+    dict set added $driver 0
 }
 
-# Row taps and trunk buffers kept as well, now that the delay lines hang on
-# them. Their supply pins are joined first, since global_connect leaves a
-# kept instance alone.
-global_connect
-set_dont_touch [get_cells $trunk_insts]
-foreach name $tap_nets {
-    set_dont_touch [get_nets $name]
+# The first pass adds one buffer to each early leaf and measures its step;
+# the later ones add what the measured step calls for.
+set step [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    set early 0
+    set before [dict create]
+    dict for {driver pins} $leaves {
+        set mean [mean_arrival $pins]
+        dict set before $driver $mean
+        set leaf_step [expr {[dict exists $step $driver] ? [dict get $step $driver] : 0.0}]
+        if {$mean >= $lane_mean - $leaf_step / 2 || [dict get $added $driver] >= $delay_line_limit} {
+            continue
+        }
+        incr early
+        set count 1
+        if {$leaf_step > 0} {
+            set count [expr {max(1, int(round(($lane_mean - $mean) / $leaf_step)))}]
+        }
+        set count [expr {min($count, $delay_line_limit - [dict get $added $driver])}]
+        for {set i 0} {$i < $count} {incr i} {
+            add_delay $driver
+        }
+        dict set added $driver [expr {[dict get $added $driver] + $count}]
+        dict set step $driver -$count
+    }
+    puts [format "leaf balancing pass %d: %d of %d leaves early against %.1f ps" $pass $early [dict size $leaves] $lane_mean]
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    dict for {driver count} $step {
+        if {$count < 0} {
+            set mean [mean_arrival [dict get $leaves $driver]]
+            dict set step $driver [expr {max(1.0, ($mean - [dict get $before $driver]) / -$count)}]
+        }
+    }
+}
+
+# report
+estimate_parasitics -placement
+set low 1e9
+set high -1e9
+dict for {driver pins} $leaves {
+    foreach pin $pins {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+}
+puts [format "top registers on core_clk: %d leaves, %d delay buffers, %.1f to %.1f ps against the lanes' mean %.1f ps" \
+    [dict size $leaves] $delay_count $low $high $lane_mean]
+foreach lane_pin $lane_pins {
+    puts [format "lane pin %s: %.1f ps" $lane_pin [get_property [get_pins $lane_pin] arrival_max_rise]]
 }

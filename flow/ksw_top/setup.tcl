@@ -51,11 +51,14 @@ set scan_chains {core_clk 4 apb_clk 1}
 
 # The test ports are timed and buffered free of the case analysis, so that
 # scan_en's 8,000 loads get a buffer tree and the shift paths hold repair.
-set free_test_ports {scan_en test_mode}
+# The chain inputs are freed too: held constant, they got no port buffer, and
+# the long wires from the south edge to the first flops went unrepaired.
+set free_test_ports {scan_en test_mode scan_in*}
 set scan_swap_script flow/dft/scan_swap.tcl
 set scan_stitch_script flow/dft/scan_stitch.tcl
 
-# Clock trunk: SLVT repeaters at most this far apart on wide wires. The
+# Clock trunk: SLVT repeaters at most this far apart, on wires of double
+# spacing. The
 # trees below the taps use SLVT buffers too, as the lanes' trees do, so that
 # both follow the corners alike.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
@@ -65,13 +68,14 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
 # The top's registers are balanced to the lanes' mean register arrival, which
 # the lane's final clock report gives as 182.6 ps from its pin at SS
-# (flow/lib/clock_report.tcl on the routed lane). Delay buffers are added in
-# front of each row's register tree, at most delay_line_limit of them.
+# (flow/lib/clock_report.tcl on the routed lane). Each early leaf of the
+# register trees gets at most delay_line_limit delay buffers in front of it.
 set lane_clock_mean_ps 182.6
-set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
 set delay_line_limit 24
 
-# repair margins after the tree, ps
+# Repair margins after the tree, ps. A hold margin of 20 ps took more than
+# 10,000 buffers, most of them on scan paths between neighbouring flops.
 set setup_margin 0
 set hold_margin 10
 

@@ -14,11 +14,6 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# the block's own settings for detailed routing
-if {[file exists flow/$block/route.tcl]} {
-    source flow/$block/route.tcl
-}
-
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out/reports/6_route.drc.rpt -output_maze $out/reports/6_route.maze.log \
