@@ -161,3 +161,53 @@ sign-off run.
      - 43 after 11 iterations
      - 
      - top-route.rst
+   * - 15
+     - ksw_top
+     - final, normal-width trunk, flat timing
+     - -69.7
+     - 
+     - -19.5
+     - 0
+     - 0 router; routing and DRC pass in sign-off
+     - spine 7%
+     - top-route.rst, top-rebuild.rst
+   * - 16
+     - ksw_top
+     - placement, scan inputs freed
+     - -260.0
+     - -26,896
+     - -1.6
+     - 
+     - 
+     - spine 7%
+     - top-rebuild.rst
+   * - 17
+     - ksw_top
+     - clock tree, pin-end lane buffers, leaf balancing
+     - -251.3
+     - -30,676
+     - +9.6
+     - 
+     - 
+     - 
+     - top-rebuild.rst
+   * - 18
+     - ksw_top
+     - global route
+     - -32.0
+     - -133
+     - +6.4
+     - 0
+     - 
+     - 
+     - top-rebuild.rst
+   * - 19
+     - ksw_top
+     - final, flat timing
+     - +7.4
+     - 0
+     - -11.0
+     - 0
+     - 0 router
+     - 164,201 um2 with lanes, 66%
+     - top-rebuild.rst

@@ -32,7 +32,7 @@ $(LANE_VIEWS)/ksw_lane_%.lib: $(KIT)/.done $(LANE_VIEW_DB) $(call VIEW_INPUTS,LI
 	$(VIEW_ENV) VIEW=$* $(PINNED) $(OPENROAD) -log $(LANE_VIEWS)/logs/$*.log flow/views/lane_views.tcl
 
 # top stages
-TOP_ENV = BLOCK=ksw_top KIT=$(KIT) OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(THREADS)
+TOP_ENV = QT_QPA_PLATFORM=offscreen BLOCK=ksw_top KIT=$(KIT) OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(THREADS)
 TOP_SETUP := flow/ksw_top/setup.tcl
 
 top-synth: $(TOP)/1_synth.v
@@ -67,7 +67,7 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLO
 $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_SETUP) $(TOP_SDC))
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_grt.log flow/lib/grt.tcl
 
-$(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl flow/ksw_top/route.tcl $(TOP_SETUP))
+$(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl $(TOP_SETUP))
 	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
 
 # 6_final.odb comes with its DEF, netlist, SPEF and picture.
