@@ -121,3 +121,8 @@ The own clock report on this database still finds the floor missed
 
 The tree is the same as before, so the cause is the same. Hold buffers and
 the scan order by clock leaf were not changed in this rebuild.
+
+The lane's whole run was repeated on the same database after the top's APB
+read data change (``signoff run signoff/ksw_lane.toml -j 4``), since the top's
+levels check asks for a lane run on the current RTL: SIGNOFF PASS, 28 checks,
+with the same figures.

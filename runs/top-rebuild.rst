@@ -135,8 +135,62 @@ EST-0104. Its detailed route grew to 30 GB while it read the existing wires
 and was killed for lack of memory beside the other runs. It is not part of
 the flow, and the hold misses above remain.
 
-Not run here
+Scan shift
+----------
+
+``make signoff-item-scan-shift-top`` (tests/scan, Icarus, final top and lane
+netlists) shifted through every chain in about 70 minutes::
+
+   chain 0: 1410 flops, 0 wrong bits
+   ...
+   chain 35: 1980 flops, 0 wrong bits
+   chain 36: 134 flops, 0 wrong bits
+   SCAN SHIFT PASS: 37 chains, 53173 flops
+
+Sign-off run
 ------------
 
-The top's scan shift simulation and its whole sign-off run are recorded in
-top-rebuild-signoff.rst when they finish.
+``signoff run signoff/ksw_top.toml -j 6 --record`` on the rebuilt top, whole,
+in both modes at every corner (95 minutes)::
+
+   PASS  lock size equiv design coverage bench placement mutants lvs rtl power
+         parasitics corners macros exceptions constrained sdc goals
+   FAIL  structure crossings grid routing ir drc record
+         (each: nothing fails under the pending row: remove the row)
+   OPEN  gatesim      0 of 22 items passed
+   OPEN  slack        30 of 36 items passed
+         fail hold/func/FF: -0.018962 ns, digit_data[24] to u_digit.port_data[24]$_DFF_P_/D; 16 of 18149 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 18 pins over; worst u_bcast.lane_corr_data[90]$_DFF_P_/D 0.4333 ns (at most 0.32)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 84.094 ps (at most 60), g_result[2].u_result.u_edge_slice.skid_valid$_SDFFE_PP0P_/CLK; 39 of 8057 pins over
+   OPEN  levels       fail ksw_lane: no run of its own has judged this GDS
+
+Structure, crossings, grid, IR (VDD 0.69%, VSS 0.48%), routing and DRC now
+pass, and their pending rows are removed; setup passes in every mode and
+corner (+7.4 ps at SS), and so does port skew. The levels miss is a race of
+this session's making: the lane's own run was repeated on the current RTL
+while the top's run was going, and emptied its folder in between. That lane
+run gave SIGNOFF PASS (28 checks), and ``signoff run ... --only levels``
+after it passes. The record check wrote the top's first row of figures into
+runs/signoff.csv.
+
+The four misses that stay open:
+
+* gatesim: every run still stops at the lane assertion
+  ``no_reducer_conflict`` in lane 7 from each random start. The assertion
+  holds in every cycle, and the lane sees its reset only after the top's
+  registered reset tree, which starts random, has passed it on. The lane's
+  checks need arming by a seen reset, which changes the lane's RTL and needs
+  a rebuild of both levels.
+* slack: the hold misses of flat timing, a little worse here (-19.0 ps at
+  FF), on the digit input ports' late leaf.
+* electrical: each correction bit's row registers in all four rows share one
+  driver, whose net spans about 300 um; repair at global routing met the
+  limit on its estimates, and the extracted slew is 0.433 ns.
+* clocks: the result edge slices' leaf wires still give 84 ps at TT, against
+  300 ps before the tree's wire repair; its 151 um limit is too long for
+  them.
+
+The last three are repairs of a few nets on the routed top, which is the
+next ECO's work once it runs within the machine's memory.

@@ -11,16 +11,17 @@ all. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 ![routed top](runs/img/ksw_top_route.png)
 
 The design is **not signed off**. The lane partition is signed off: its whole
-`signoff` run gives SIGNOFF PASS (runs/lane-route-signoff.rst). The top, with
-the lanes as hardened blocks, is routed to GDS without router violations.
-Flat timing across both levels misses setup by 69.7 ps, hold by 19.5 ps and
-the 100 ps skew limit, all from the top's register trees and one reset path,
-and the lane clock pins miss their budget (runs/top-route.rst). The top's
-first sign-off run passes equivalence, LVS, the RTL checks and the
-constraint checks and misses gate-level simulation, structure, grid, IR,
-crossings, electrical, slack and clocks; its DRC and routing checks had not
-finished when this was written.
-Every miss stands in signoff/pending with its figure.
+`signoff` run gives SIGNOFF PASS (runs/lane-route-signoff.rst, run again on
+the current RTL). The top, with the lanes as hardened blocks, was rebuilt and
+routed to GDS without router violations (runs/top-rebuild.rst). Flat timing
+across both levels meets setup, insertion delay and skew, and misses hold by
+11.0 ps at FF on the digit input ports; the lane clock pins meet their
+budget. The top's sign-off run passes every check but four: gate-level
+simulation (a lane assertion fires before the top's reset tree has reset the
+lane), slack (the same digit port hold, -19.0 ps at FF), electrical (18
+slew pins on the correction broadcast) and clocks (clock-pin slew 84 ps at TT
+on the result edge slices, limit 60). Every miss stands in signoff/pending
+with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,14 +36,17 @@ Every miss stands in signoff/pending with its figure.
 | lane clock, pin to flops | 175 to 225 ps, skew 50 ps | 168.1 to 198.2 ps, skew 23.7 ps | own clock report, lane sign-off run |
 | lane static IR drop | 1% | 0.96% | lane sign-off run |
 | lane power | | 50.3 mW (SRAMs 27.8 mW at the given estimates) | lane sign-off run |
-| SLVT share | at most 28% of cells | lane 1.48%, top 5.68%, whole block 1.89% | own SLVT check, final databases |
-| setup / hold slack across both levels | 0 ps | -69.7 ps SS / -19.5 ps FF (missed) | own flat timing, extracted |
-| top clock to lane pins | 330 ps, matched within 20 ps | 320.2 to 350.5 ps (missed) | own lane pin check, final top |
-| insertion delay, skew | 595 ps, 100 ps | 554.4 ps, 151.9 ps (skew missed) | own flat timing, SS |
-| top static IR drop | 2% | not judged: 18 clock trunk buffers had no supply net | top sign-off run |
+| SLVT share | at most 28% of cells | lane 1.48%, top 5.08%, whole block 1.84% | own SLVT check, final databases |
+| setup / hold slack across both levels | 0 ps | +7.4 ps SS / -11.0 ps FF (hold missed) | own flat timing, extracted |
+| top clock to lane pins | 330 ps, matched within 20 ps | 297.3 to 309.4 ps, spread 12.1 ps | own lane pin check, final top |
+| insertion delay, skew | 595 ps, 100 ps | 512.7 ps, 67.9 ps | own flat timing, SS |
+| top static IR drop | 2% | VDD 0.69%, VSS 0.48% | top sign-off run |
+| top setup / hold slack, extracted | 0 ps | setup met in every mode and corner / -19.0 ps FF (missed) | top sign-off run |
+| top clock-pin slew at TT | 60 ps | 84.1 ps on 39 of 8,057 pins (missed) | top sign-off run |
+| scan shift, every chain | no wrong bit | top 37 chains, 53,173 flops; lane 4 chains of 1,410: pass | own scan shift simulation, final netlists |
 | channels, top shape | 12 um, square | 11.93 um, 517.05 um square | own floorplan check |
 | top routing | no overflow, no violations | 0 overflow, 0 router violations | top global and detailed route |
-| cells | about 232,000 | lane 53,216 synthesized, top 34,847 | synthesis |
+| cells | about 232,000 | lane 53,216 synthesized, top 34,847 (before the read data change) | synthesis |
 
 The SRAM figures rest on the memories' typical-only Liberty and are
 estimates. The synthesized size is nearly twice the requirements' estimate,
