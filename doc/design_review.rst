@@ -157,9 +157,9 @@ Runs against the findings
 R5: the four-state simulation passes in the landing checks, and bench
 ``core_reset`` passes. R6: the scan shift simulation passes through all four
 chains of the signed-off lane's final netlist (1,410 flops each), and a copy
-with one chain cut fails as it must; the top's final netlist has not been
-simulated yet. R7: the lane's global route has no overflow and its whole
+with one chain cut fails as it must. On the top's final netlist, with the
+lanes' netlists inside, it passes through all 37 chains (53,173 flops). R7: the lane's global route has no overflow and its whole
 sign-off run passes, with the layout picture in runs/. R8: the routed lane is
 at 49.9% utilization, and the own floorplan check finds all 3,040 lane pin
-shapes on the top's tracks in the placed top. The top's global route has no
+shapes on the top's tracks in the routed top. The top's global route has no
 overflow.
