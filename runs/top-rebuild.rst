@@ -132,8 +132,16 @@ route of the changed nets). It did not work as it stood. The resizer had no
 estimate for the nets that it changed (EST-0027, wire-load models), so it
 could resize but not buffer; reading the estimates first stopped with
 EST-0104. Its detailed route grew to 30 GB while it read the existing wires
-and was killed for lack of memory beside the other runs. It is not part of
-the flow, and the hold misses above remain.
+and was killed for lack of memory beside the other runs.
+
+A second try ran alone on the rebuilt top, for hold and slew only. It put in
+190 hold buffers and 28 slew buffers. Its detailed route first stopped with
+DRT-1231 on ``u_regs.g_modulus[0].pinv_register[25]/D``, a pin that the ECO
+had not touched but whose access point a new neighbour covered. With the nets
+of every cell within a micron of a new cell rerouted as well (5,264 nets),
+the route ran at 37 GB, but its first pass had not passed 10% after 28
+minutes on 8 threads, and it was stopped. The stage is not part of the flow,
+and the hold and slew misses above remain.
 
 Scan shift
 ----------
