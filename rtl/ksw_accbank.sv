@@ -21,11 +21,4 @@ module ksw_accbank (
     .wmask_in({64{1'b1}})
   );
 
-  // a pair comes back only after a whole pass, so the ports never meet on one word
-  always_ff @(posedge core_clk) begin
-    if (read_enable && write_enable) begin
-      no_same_word: assert (read_address != write_address);
-    end
-  end
-
 endmodule

@@ -24,11 +24,4 @@ module ksw_keybank (
     .rd_out(read_data)
   );
 
-  // one port: a bank is never read and written in one cycle
-  always_ff @(posedge core_clk) begin
-    if (write_enable) begin
-      no_read_during_write: assert (!read_enable);
-    end
-  end
-
 endmodule

@@ -174,16 +174,38 @@ module ksw_lane_accumulator (
   assign write_enable[0] = write_valid & ~write_modulus;
   assign write_enable[1] = write_valid & write_modulus;
 
+  // Checks start once a reset has outlasted the top's reset tree. From a
+  // random start the tree and the top's units hold stray values for a few
+  // cycles, and the lane's own state is only defined after its reset.
+  int reset_run = 0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_run <= reset_active ? reset_run + 1 : 0;
+    if (reset_run >= 8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the read port of a bank serves one request a cycle
   always_ff @(posedge core_clk) begin
-    if (lead_read) begin
+    if (checks_armed && lead_read) begin
       no_lead_read_conflict: assert (!request_digit[1] && !request_moddown[1]);
     end
-    if (request_digit[0]) begin
+    if (checks_armed && request_digit[0]) begin
       no_read_conflict_a: assert (!request_moddown[0]);
     end
-    if (request_digit[1]) begin
+    if (checks_armed && request_digit[1]) begin
       no_read_conflict_b: assert (!request_moddown[1]);
+    end
+  end
+
+  // a pair comes back only after a whole pass, so the ports never meet on one word
+  always_ff @(posedge core_clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (checks_armed && read_enable[bank] && write_enable[bank]) begin
+        no_same_word: assert (read_address[bank] != write_address);
+      end
     end
   end
 

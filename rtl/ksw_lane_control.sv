@@ -118,12 +118,25 @@ module ksw_lane_control (
   // result word, stage 14
   assign result_push = valid[LAST] & down[LAST] & ~(lead_lane & modulus[LAST]);
 
+  // Checks start once a reset has outlasted the top's reset tree. From a
+  // random start the tree and the top's units hold stray values for a few
+  // cycles, and the lane's own state is only defined after its reset.
+  int reset_run = 0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_run <= reset_active ? reset_run + 1 : 0;
+    if (reset_run >= 8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a mod-down pass and the next digit pass must not share a reducer or a multiplier
   always_ff @(posedge core_clk) begin
-    if (reduce_corr) begin
+    if (checks_armed && reduce_corr) begin
       no_reducer_conflict: assert (!key_read);
     end
-    if (mult_down) begin
+    if (checks_armed && mult_down) begin
       no_multiplier_conflict: assert (!(valid[LANE_MULT_DIGIT] & ~down[LANE_MULT_DIGIT]));
     end
   end

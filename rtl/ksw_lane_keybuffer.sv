@@ -83,4 +83,26 @@ module ksw_lane_keybuffer (
     key_word <= {read_data[59:32], read_data[27:0]};
   end
 
+  // Checks start once a reset has outlasted the top's reset tree. From a
+  // random start the tree and the top's units hold stray values for a few
+  // cycles, and the lane's own state is only defined after its reset.
+  int reset_run = 0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_run <= reset_active ? reset_run + 1 : 0;
+    if (reset_run >= 8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // one port: a bank is never read and written in one cycle
+  always_ff @(posedge core_clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (checks_armed && bank_write[bank]) begin
+        no_read_during_write: assert (!bank_read[bank]);
+      end
+    end
+  end
+
 endmodule

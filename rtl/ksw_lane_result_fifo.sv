@@ -158,9 +158,22 @@ module ksw_lane_result_fifo (
   assign result_valid = main_valid;
   assign result_data = {4'b0, main_word[55:28], 4'b0, main_word[27:0]};
 
+  // Checks start once a reset has outlasted the top's reset tree. From a
+  // random start the tree and the top's units hold stray values for a few
+  // cycles, and the lane's own state is only defined after its reset.
+  int reset_run = 0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_run <= reset_active ? reset_run + 1 : 0;
+    if (reset_run >= 8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the top's credits keep the FIFO from overflowing
   always_ff @(posedge core_clk) begin
-    if (push && full) begin
+    if (checks_armed && push && full) begin
       no_overflow: assert (pop);
     end
   end

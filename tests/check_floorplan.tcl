@@ -79,10 +79,10 @@ foreach net [$block getNets] {
         break
     }
 }
-set text [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +-3 points when routed" \
+set text [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +-1 point when routed" \
     $utilization $cell_area $macro_area $core_area [expr {100 * $target_utilization}]]
 if {$routed} {
-    item [expr {abs($utilization - 100 * $target_utilization) <= 3.0}] $text
+    item [expr {abs($utilization - 100 * $target_utilization) <= 1.0}] $text
 } else {
     note "$text; reported only before routing"
 }

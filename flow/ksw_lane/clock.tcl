@@ -155,3 +155,93 @@ foreach iterm $memory_clock_pins {
     puts "memory clock $name: twin of [$leaf getName], fed from the input of [$parent getName]"
 }
 global_connect
+
+# scan order by clock leaf
+# The chains were stitched by location before the tree, so about half of
+# their pairs joined flops on different leaves, and the hold repair then
+# put a buffer on each of those pairs (3,723 in all). Each chain keeps its
+# flops and its ports but now takes its flops leaf by leaf, in the order in
+# which the old walk first reached each leaf, so a pair crosses leaves only
+# where the chain changes leaf.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set scan_flops {}
+set next_of {}
+set heads {}
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL"} {
+        continue
+    }
+    lappend scan_flops $inst
+    set driver [driver_of [$scan_in getNet]]
+    if {$driver ne "NULL" && [$driver getInst] ne "NULL" && [[$driver getInst] findITerm SI] ne "NULL"} {
+        dict set next_of [$driver getInst] $inst
+    } else {
+        lappend heads $inst
+    }
+}
+if {[llength $heads] != $scan_chains} {
+    error "scan order: [llength $heads] chain heads, $scan_chains chains expected"
+}
+
+set crossings_before 0
+set crossings_after 0
+foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next_of [lindex $chain end]]} {
+        lappend chain [dict get $next_of [lindex $chain end]]
+    }
+    set head_net [[$head findITerm SI] getNet]
+    # the chain's tail: the scan output, or the port buffer in front of it
+    set last_net [[[lindex $chain end] findITerm QN] getNet]
+    set tail [lindex [$last_net getBTerms] 0]
+    foreach iterm [$last_net getITerms] {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+            [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+            set tail $iterm
+        }
+    }
+    if {$tail eq ""} {
+        error "scan order: the chain from [$head getName] does not end on a scan output"
+    }
+
+    # leaves in the order of first visit
+    set leaves {}
+    set previous ""
+    foreach inst $chain {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr crossings_before
+        }
+        set previous $leaf
+        dict lappend leaves $leaf $inst
+    }
+    set order [concat {*}[dict values $leaves]]
+    incr crossings_after [expr {[dict size $leaves] - 1}]
+
+    # restitch
+    foreach inst $order {
+        [$inst findITerm SI] disconnect
+    }
+    set net $head_net
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {$net ne $last_net} {
+        $tail disconnect
+        $tail connect $net
+    }
+    puts [format "scan order: chain of %d flops from %s on %d leaves" [llength $order] \
+        [$head getName] [dict size $leaves]]
+}
+puts "scan order: leaf changes along the chains $crossings_before before, $crossings_after after"

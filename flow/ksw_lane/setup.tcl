@@ -20,13 +20,14 @@ set fixed_flavours {R}
 # allows SLVT on at most 28% of the cells; each stage reports the share.
 set repair_flavours {SL}
 
-# Outline, die equal to core, from the planned areas at 52% utilization and
-# 1.5:1, rounded up to whole rows of 0.27 um and sites of 0.054 um. The first
-# synthesis gave about 6,700 um2 of cells; scan flops, repair and the clock
-# tree add about a fifth, so 8,100 um2 is planned. With taps and macros that
-# gives 3,173 sites by 423 rows (171.34 x 114.21 um).
+# Outline, die equal to core, at 52% utilization and 1.5:1, rounded up to
+# whole rows of 0.27 um and sites of 0.054 um. The routed lane at freeze had
+# 7,743 um2 of cells, 80 um2 of taps and 1,966 um2 of memories. Ordering the
+# scan chains by clock leaf (clock.tcl) took 179 um2 of hold buffers out at
+# the tree stage, so we plan 7,564 um2 of cells, which gives 3,090 sites by
+# 412 rows (166.86 x 111.24 um).
 set site asap7sc7p5t
-set cell_area_estimate 8100.0
+set cell_area_estimate 7564.0
 set tap_area_estimate 80.0
 set macro_area [expr {2 * 16.72 * 42.0 + 2 * 8.36 * 33.6}]
 set target_utilization 0.52
