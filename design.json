@@ -76,7 +76,8 @@
    "+test=apb_reset +seed=8",
    "+test=core_reset_apb +seed=9",
    "+test=both_resets +seed=10",
-   "+test=registers +seed=11"
+   "+test=registers +seed=11",
+   "+test=result_hold +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

@@ -28,8 +28,8 @@ First review
        lane flips its read bank after every digit pass and its write bank
        after every 256 words. Bank release and digit port opening happen at
        the tail commit, so the control latency is hidden.
-     - bench ``workload`` (15 digits, digit_tile_cycles = 256 at every digit
-       boundary), ``digits1``, ``digits4``, ``gaps``
+     - bench ``workload`` (11 digits at six lanes, digit_tile_cycles = 256 at
+       every digit boundary), ``digits1``, ``digits4``, ``gaps``
    * - R2
      - In mod-down lane 0 read its P accumulator for both the main and the
        lead stream, and the lead overlapped the last digit pass's reads.
@@ -37,7 +37,7 @@ First review
      - Lane 0's main stream skips its P pairs. The lead stream starts after
        the last digit pass's last accumulator read, the main stream D_LEAD
        later.
-     - assertion in the accumulator wrapper (every run), bench ``extremes``
+     - assertion in the accumulator (every run, armed after reset), bench ``extremes``
        (mod-down straight after a digit pass)
    * - R3
      - digit_tile_cycles measured across a tile boundary reads 512 or more.
@@ -115,7 +115,7 @@ Second review
      - A digit pass starts only when its bank is full in every lane. The bank
        is released at the tail commit, timed so that the first refill word
        lands in the cycle after the last read.
-     - assertion in the key bank wrapper (every run), bench ``workload`` and
+     - assertion in the key buffer (every run, armed after reset), bench ``workload`` and
        ``gaps``
    * - S2
      - One result credit per coefficient, where lanes 1 and up give two words
@@ -151,6 +151,58 @@ Second review
        within the limit of eight and equal in every lane.
      - correction alignment test (cycles per lane)
 
+Review of the six-lane change
+-----------------------------
+
+The lane count was changed to six, and the changed plan was reviewed again
+against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Counted from the core_clk port, key_ready must leave by
+       1000 - 550 - 30 = 420 ps, yet top flops balanced to the lanes' mean
+       are clocked at about 520 ps, and inputs would miss hold by 70 to
+       120 ps. The specification already counts the budgets from the mean
+       clock arrival at the registers. The hold side remains: a port
+       register on a leaf later than that mean loses the difference from its
+       hold slack. The digit port registers of the eight-lane top sit on
+       such a leaf and miss hold at FF by 19.0 ps in its sign-off run (run
+       record "Top rebuild: lane pin buffers, leaf balancing, scan inputs,
+       APB read data").
+     - serious as written
+     - The plan states the reference of the port budgets, as the
+       specification does, and port registers sit on clock leaves no later
+       than the mean.
+     - The top sign-off run (hold at FF and port skew) and
+       ``make flat-timing`` on the six-lane top. Neither has been run on the
+       six-lane top yet.
+   * - R12
+     - With two-stage reducers the correction path is 5 cycles while D_LEAD
+       is derived from 7, so δ(c) would meet the accumulator word of another
+       coefficient.
+     - medium
+     - The plan's unit table is corrected to four reducer stages, as the
+       specification and the RTL have.
+     - RTL test ``corr_align_tb``: 7 cycles in every lane, and the subtract
+       register holds A(c) - REDC(δ(c)) for the same c. Bench runs compare
+       every mod-down result word with the model.
+   * - R13
+     - With one result slot reserved per coefficient, lanes 1 to 5 write two
+       words into each slot and overrun a FIFO whose result_ready is held.
+     - medium
+     - The plan's text is corrected. The design already counts credits per
+       lane in words.
+     - bench ``result_hold``: every result stream held through a whole
+       mod-down pass, with each lane's ``no_overflow`` assertion armed
+
 Runs against the findings
 -------------------------
 
@@ -163,3 +215,13 @@ sign-off run passes, with the layout picture in runs/. R8: the routed lane is
 at 49.9% utilization, and the own floorplan check finds all 3,040 lane pin
 shapes on the top's tracks in the routed top. The top's global route has no
 overflow.
+
+R12: ``corr_align_tb`` passes in ``make test-rtl`` on the six-lane RTL, with
+7 cycles in all six lanes and 5,632 subtract values compared. Run with its
+expectation shifted by one coefficient (``+coef_shift=1``) or with 8 cycles
+expected (``+corr_cycles=8``), it fails as it must. R13: bench
+``result_hold`` passes in ``make test-bench``. All six result streams are held
+until 556 cycles after the end of tile 0's last digit pass, and in that time
+no result word and no digit of tile 1 is taken. A copy of the RTL whose
+sequencer grants 4 credits more than the FIFO holds fails this run on
+``no_overflow`` in lane 1.

@@ -2,8 +2,11 @@ Icefish-KSW: ports and registers
 ================================
 
 This is what ``ksw_top`` shows at its ports and registers. ``N`` stands for
-``NUM_LANES`` (8, or 6 or 7). The arithmetic that the results follow is in the
-specification (doc/spec.rst, section Arithmetic).
+``NUM_LANES``, which is 6 (7 and 8 are accepted by the RTL). At six lanes the
+block has six 64-bit key streams on ``key_data[383:0]``, six 64-bit result
+streams on ``result_data[383:0]``, 12 moduli (11 primes of Q and P), DIGITS
+from 1 to 11, 29 scan chains and an ID of 0x4B53_0106. The arithmetic that the
+results follow is in the specification (doc/spec.rst, section Arithmetic).
 
 Ports
 -----

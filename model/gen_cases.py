@@ -33,19 +33,19 @@ def write_case(case, directory=OUT):
     write_hex(base + "_digit.hex", [(None, case.digit_stream())], 8)
     write_hex(base + "_key.hex",
               [(lane * model.KEY_STRIDE, case.key_stream(lane))
-               for lane in range(model.NUM_LANES)], 16)
+               for lane in range(case.lanes)], 16)
     results = case.results()
     write_hex(base + "_result.hex",
               [(lane * model.RESULT_STRIDE, results[lane])
-               for lane in range(model.NUM_LANES)], 16)
+               for lane in range(case.lanes)], 16)
 
 
 def main():
     os.makedirs(OUT, exist_ok=True)
     for case in model.make_cases():
         write_case(case)
-        print("wrote %s: DIGITS %d, TILES %d, P %d, t %d"
-              % (case.name, case.digits_per_tile, case.tiles, case.const.p, case.const.t))
+        print("wrote %s: %d lanes, DIGITS %d, TILES %d, P %d, t %d"
+              % (case.name, case.lanes, case.digits_per_tile, case.tiles, case.const.p, case.const.t))
 
 
 if __name__ == "__main__":

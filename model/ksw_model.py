@@ -4,11 +4,12 @@ import random
 
 MOD_BITS = 28
 R = 1 << MOD_BITS
-NUM_LANES = 8
+NUM_LANES = 6
+LANE_RANGE = (6, 8)
 MODULI = 2 * NUM_LANES
 COEFS = 128
 PAIRS = 2 * COEFS
-MAX_DIGITS = 2 * NUM_LANES - 1
+MAX_DIGITS = MODULI - 1
 
 # bench array strides, in words per lane
 KEY_STRIDE = 7680
@@ -115,7 +116,10 @@ class Constants:
     """Register values for one run: moduli, t and the derived constants."""
 
     def __init__(self, moduli, t):
-        if len(moduli) != MODULI or len(set(moduli)) != MODULI:
+        lanes = len(moduli) // 2
+        if len(moduli) % 2 or not LANE_RANGE[0] <= lanes <= LANE_RANGE[1]:
+            raise ValueError("need two moduli for each of 6 to 8 lanes")
+        if len(set(moduli)) != len(moduli):
             raise ValueError("need distinct moduli")
         for q in moduli:
             if not ((1 << 20) < q < R and is_prime(q)):
@@ -123,6 +127,7 @@ class Constants:
         if not 0 < t < (1 << 20) or t % moduli[1] == 0:
             raise ValueError("bad plaintext modulus")
         self.moduli = list(moduli)
+        self.lanes = lanes
         self.t = t
         self.p = moduli[1]
         self.qinv = [qinv_of(q) for q in moduli]
@@ -193,11 +198,14 @@ class Case:
         self.const = const
         self.digits_per_tile = digits_per_tile
         self.tiles = tiles
+        self.lanes = const.lanes
+        if not 1 <= digits_per_tile < 2 * self.lanes:
+            raise ValueError("DIGITS must be 1 to %d" % (2 * self.lanes - 1))
         # digit[tile][digit][c], 32-bit words
         self.digit = [[[0] * COEFS for _ in range(digits_per_tile)] for _ in range(tiles)]
         # key[lane][tile][digit][w], 64-bit words
         self.key = [[[[0] * PAIRS for _ in range(digits_per_tile)] for _ in range(tiles)]
-                    for _ in range(NUM_LANES)]
+                    for _ in range(self.lanes)]
 
     def accumulators(self, tile, c, k):
         lane, m = divmod(k, 2)
@@ -208,12 +216,12 @@ class Case:
 
     def results(self):
         """Expected result words, per lane, in stream order."""
-        streams = [[] for _ in range(NUM_LANES)]
+        streams = [[] for _ in range(self.lanes)]
         for tile in range(self.tiles):
             for c in range(COEFS):
                 acc_p = self.accumulators(tile, c, 1)
                 delta = [correction(acc_p[o], self.const) for o in range(2)]
-                for k in range(MODULI):
+                for k in range(2 * self.lanes):
                     if k == 1:
                         continue
                     acc = self.accumulators(tile, c, k)
@@ -223,7 +231,7 @@ class Case:
 
     def config_words(self):
         words = [self.digits_per_tile, self.tiles, self.const.t, self.const.tinv]
-        for k in range(MODULI):
+        for k in range(2 * self.lanes):
             words += [self.const.moduli[k], self.const.qinv[k], self.const.pinv[k]]
         return words
 
@@ -264,9 +272,9 @@ def plain_result(case, tile, c, k, o):
 # case construction
 
 def random_case(name, seed, digits_per_tile, tiles, low=1 << 20, t=None,
-                full_keys=False, junk_bits=False):
+                full_keys=False, junk_bits=False, lanes=NUM_LANES):
     rng = random.Random(seed * 7919 + 1)
-    moduli = find_primes(MODULI, seed, low=low)
+    moduli = find_primes(2 * lanes, seed, low=low)
     if t is None:
         t = rng.randrange(2, 1 << 20)
     const = Constants(moduli, t)
@@ -275,7 +283,7 @@ def random_case(name, seed, digits_per_tile, tiles, low=1 << 20, t=None,
         for j in range(digits_per_tile):
             for c in range(COEFS):
                 case.digit[tile][j][c] = rng.getrandbits(32)
-    for lane in range(NUM_LANES):
+    for lane in range(lanes):
         for tile in range(tiles):
             for j in range(digits_per_tile):
                 for w in range(PAIRS):
@@ -308,8 +316,8 @@ def force_centred(case, tile, c, centred):
 def extremes_case(name):
     """Moduli at both ends of the range, t near 2^20, extreme digits and keys."""
     rng = random.Random(5)
-    top = primes_below(R, 8)
-    bottom = primes_above(1 << 20, 8)
+    top = primes_below(R, NUM_LANES)
+    bottom = primes_above(1 << 20, NUM_LANES)
     moduli = []
     for i in range(NUM_LANES):
         moduli += [top[i], bottom[i]]
@@ -355,9 +363,11 @@ def extremes_case(name):
 
 def make_cases():
     cases = []
-    cases.append(random_case("workload", 1, 15, 2, low=1 << 27, t=65537))
+    cases.append(random_case("workload", 1, MAX_DIGITS, 2, low=1 << 27, t=65537))
     cases.append(random_case("small", 2, 3, 2, full_keys=True, junk_bits=True))
     cases.append(random_case("digits1", 3, 1, 2, t=1 << 19))
     cases.append(random_case("digits4", 4, 4, 2))
     cases.append(extremes_case("extremes"))
+    # the parameter's other end, for the eight-lane RTL test
+    cases.append(random_case("lanes8", 8, 2 * LANE_RANGE[1] - 1, 1, lanes=LANE_RANGE[1]))
     return cases

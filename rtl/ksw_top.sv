@@ -3,7 +3,7 @@
 // correction broadcast, the key and result pipes and the APB register file.
 // Every port is registered at the top's edge except clocks, resets and test.
 module ksw_top #(
-  parameter int NUM_LANES = 8,
+  parameter int NUM_LANES = 6,
   parameter int SCAN_CHAINS = 4 * NUM_LANES + 5
 ) (
   input  logic                      core_clk,

@@ -2,7 +2,7 @@
 // lanes, so that every lane sees the issue and correction registers through
 // exactly one top register. Lead reads go to lane 0 only.
 module ksw_top_bcast #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic                 core_clk,
   input  logic                 reset_active,

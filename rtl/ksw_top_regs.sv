@@ -4,7 +4,7 @@
 // next, then holds ack with the read data until req falls. Every constant
 // write is also sent to the lane that owns the modulus.
 module ksw_top_regs #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic                 core_clk,
   input  logic                 reset_active,

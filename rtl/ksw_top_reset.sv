@@ -5,7 +5,7 @@
 // any logic behind it is in reset.
 module ksw_top_reset #(
   parameter int UNITS = 1,
-  parameter int ROWS = 4
+  parameter int ROWS = 3
 ) (
   input  logic             core_clk,
   input  logic             apb_clk,

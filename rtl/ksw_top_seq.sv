@@ -7,7 +7,7 @@
 // result credits allow, and replays each lead as the (c, a) and (c, b) main
 // commands D_LEAD cycles later.
 module ksw_top_seq #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic                 core_clk,
   input  logic                 reset_active,

@@ -50,5 +50,5 @@ reason = "the lane has no reset synchronizer for test_mode to bypass"
 # coverage exclusions
 [[coverage.exclude]]
 module = "ksw_lane_result_fifo"
-text = ["if (push && full)"]
+text = ["if (checks_armed && push && full)"]
 reason = "the top's sequencer reserves a word's room (40 credits per lane) before its lead read, and the 38 entries fill only while both output slice registers hold words, so no word arrives at a full FIFO; the assertion inside checks this in every run"

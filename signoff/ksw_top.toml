@@ -80,7 +80,7 @@ reason = "held APB address, write data and strobes, taken in the core once the r
 # structure
 [[allow]]
 what = "constant_output"
-names = ["result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]", "result_data[92]", "result_data[93]", "result_data[94]", "result_data[95]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]", "result_data[156]", "result_data[157]", "result_data[158]", "result_data[159]", "result_data[188]", "result_data[189]", "result_data[190]", "result_data[191]", "result_data[220]", "result_data[221]", "result_data[222]", "result_data[223]", "result_data[252]", "result_data[253]", "result_data[254]", "result_data[255]", "result_data[284]", "result_data[285]", "result_data[286]", "result_data[287]", "result_data[316]", "result_data[317]", "result_data[318]", "result_data[319]", "result_data[348]", "result_data[349]", "result_data[350]", "result_data[351]", "result_data[380]", "result_data[381]", "result_data[382]", "result_data[383]", "result_data[412]", "result_data[413]", "result_data[414]", "result_data[415]", "result_data[444]", "result_data[445]", "result_data[446]", "result_data[447]", "result_data[476]", "result_data[477]", "result_data[478]", "result_data[479]", "result_data[508]", "result_data[509]", "result_data[510]", "result_data[511]"]
+names = ["result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]", "result_data[92]", "result_data[93]", "result_data[94]", "result_data[95]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]", "result_data[156]", "result_data[157]", "result_data[158]", "result_data[159]", "result_data[188]", "result_data[189]", "result_data[190]", "result_data[191]", "result_data[220]", "result_data[221]", "result_data[222]", "result_data[223]", "result_data[252]", "result_data[253]", "result_data[254]", "result_data[255]", "result_data[284]", "result_data[285]", "result_data[286]", "result_data[287]", "result_data[316]", "result_data[317]", "result_data[318]", "result_data[319]", "result_data[348]", "result_data[349]", "result_data[350]", "result_data[351]", "result_data[380]", "result_data[381]", "result_data[382]", "result_data[383]"]
 reason = "bits 31:28 and 63:60 of every result word are 0 by the word format"
 
 [[allow]]
@@ -96,7 +96,7 @@ reason = "no register is wider than 28 bits, and write data above a register's w
 # coverage exclusions
 [[coverage.exclude]]
 module = "ksw_lane_result_fifo"
-text = ["if (push && full)"]
+text = ["if (checks_armed && push && full)"]
 reason = "the sequencer reserves a word's room (40 credits per lane) before its lead read, and the 38 entries fill only while both output slice registers hold words, so no word arrives at a full FIFO; the assertion inside checks this in every run"
 
 [[coverage.exclude]]

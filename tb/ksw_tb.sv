@@ -3,7 +3,7 @@
 
 module ksw_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int MODULI = 2 * LANES;
   localparam int CHAINS = 4 * LANES + 5;
   localparam int COEFS = 128;
@@ -24,7 +24,9 @@ module ksw_tb;
   localparam real APB_DRIVE = 1.0;
   localparam int STATUS_POLLS = 100;
   localparam real SLOW_CORE_PERIOD = 17.0;
-  localparam logic [31:0] ID_VALUE = 32'h4B53_0108;
+  localparam int RESULT_DEPTH = 40;
+  localparam int MODDOWN_MARGIN = 300;
+  localparam logic [31:0] ID_VALUE = {16'h4B53, 8'h01, 8'(LANES)};
 
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
@@ -1021,7 +1023,8 @@ module ksw_tb;
     start_run(case_tiles);
     while (result_count[1] == 0) @(posedge core_clk);
     wait_cycles(250);
-    $display("lane 3 held: words on lanes 0, 1 and 7: %0d, %0d, %0d", result_count[0], result_count[1], result_count[7]);
+    $display("lane 3 held: words on lanes 0, 1 and %0d: %0d, %0d, %0d", LANES - 1, result_count[0], result_count[1],
+             result_count[LANES - 1]);
     ready_hold[held] <= 1'b0;
     while (result_count[1] < PAIRS + 10) @(posedge core_clk);
     ready_hold[0] <= 1'b1;
@@ -1030,8 +1033,8 @@ module ksw_tb;
     ready_hold[0] <= 1'b0;
 
     // the run is not done while the last words wait at one port
-    tail_lane = 5;
-    tail_words = result_total[5] - 2;
+    tail_lane = LANES - 1;
+    tail_words = result_total[tail_lane] - 2;
     for (int n = 0; n < LANES; n++) begin
       if (n != tail_lane) while (result_count[n] < result_total[n]) @(posedge core_clk);
     end
@@ -1042,6 +1045,79 @@ module ksw_tb;
       if (error || status !== 32'h1) fail($sformatf("STATUS reads %08h with two result words still due", status));
     end
     tail_lane = -1;
+    wait_run_done();
+  endtask
+
+  // Streams first_lane and up are held from the tile's last digit coefficient
+  // until a whole mod-down pass after the last digit pass could have ended.
+  task automatic hold_through_moddown(input int tile, input int first_lane);
+    longint last_pass_end;
+    while (digit_count < COEFS * case_digits * (tile + 1)) @(posedge core_clk);
+    for (int n = first_lane; n < LANES; n++) ready_hold[n] <= 1'b1;
+    last_pass_end = cycle + PAIRS;
+    wait_cycles(2 * PAIRS + MODDOWN_MARGIN);
+    $display("tile %0d: lanes %0d to %0d held for %0d cycles past the last digit pass, words taken per lane:%s",
+             tile, first_lane, LANES - 1, cycle - last_pass_end, result_counts());
+    if (tile + 1 < case_tiles && digit_count != COEFS * case_digits * (tile + 1)) begin
+      fail($sformatf("tile %0d's digits taken while tile %0d's mod-down pass had no result room", tile + 1, tile));
+    end
+  endtask
+
+  function automatic string result_counts();
+    string text;
+    text = "";
+    for (int n = 0; n < LANES; n++) text = {text, $sformatf(" %0d", result_count[n])};
+    return text;
+  endfunction
+
+  // words taken back to back on each stream from its release
+  task automatic count_bursts(output int burst [LANES]);
+    bit started [LANES];
+    bit ended [LANES];
+    for (int n = 0; n < LANES; n++) begin
+      burst[n] = 0;
+      started[n] = 1'b0;
+      ended[n] = 1'b0;
+    end
+    repeat (4 * RESULT_DEPTH) begin
+      @(posedge core_clk);
+      for (int n = 0; n < LANES; n++) begin
+        if (ended[n]) continue;
+        if (result_valid[n] && result_ready[n]) begin
+          burst[n]++;
+          started[n] = 1'b1;
+        end else if (started[n]) begin
+          ended[n] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Every result stream is held through tile 0's whole mod-down pass, then
+  // lane LANES-1 alone through tile 1's. The FIFOs fill, the lead stream must
+  // wait for credits, and the lanes' no_overflow assertions watch every push.
+  task automatic test_result_hold();
+    int burst [LANES];
+    load_case("small");
+    power_up();
+    configure();
+    start_run(case_tiles);
+    hold_through_moddown(0, 0);
+    for (int n = 0; n < LANES; n++) begin
+      if (result_count[n] != 0) fail($sformatf("lane %0d gave %0d words with result_ready low", n, result_count[n]));
+      if (!result_valid[n]) fail($sformatf("result_valid[%0d] low after a held mod-down pass", n));
+    end
+    for (int n = 0; n < LANES; n++) ready_hold[n] <= 1'b0;
+    count_bursts(burst);
+    for (int n = 0; n < LANES; n++) begin
+      $display("lane %0d: %0d words back to back after the release", n, burst[n]);
+      if (burst[n] < (n == 0 ? RESULT_DEPTH / 2 : RESULT_DEPTH)) begin
+        fail($sformatf("lane %0d gave only %0d words back to back after a held mod-down pass", n, burst[n]));
+      end
+    end
+
+    hold_through_moddown(1, LANES - 1);
+    ready_hold[LANES - 1] <= 1'b0;
     wait_run_done();
   endtask
 
@@ -1333,6 +1409,10 @@ module ksw_tb;
     write_error(CTRL_ADDR, 32'h1, 4'b0001);
     write_error(DIGITS_ADDR, 32'h0, 4'b1111);
     write_error(DIGITS_ADDR, 32'h10, 4'b1111);
+    write_error(DIGITS_ADDR, MODULI, 4'b1111);
+    write_ok(DIGITS_ADDR, MODULI - 1);
+    expect_read(DIGITS_ADDR, MODULI - 1);
+    write_ok(DIGITS_ADDR, shadow[0]);
     write_error(TILES_ADDR, 32'h0, 4'b1111);
     write_error(TILES_ADDR, 32'h1_0000, 4'b1111);
     write_ok(STATUS_ADDR, 32'h0);
@@ -1383,7 +1463,7 @@ module ksw_tb;
     wait_cycles(2);
 
     for (int i = 0; i < 6; i++) begin
-      target = modulus_index(2 * i + 3, i % 3);
+      target = modulus_index((2 * i + 3) % MODULI, i % 3);
       value = (32'h0135_7913 * (i + 1) + config_mem[target]) & config_mask(target);
       write_ok(config_address(target), value);
       shadow[target] = value;
@@ -1397,7 +1477,7 @@ module ksw_tb;
     expect_read(T_ADDR, shadow[2]);
     check_some_registers(32'h0);
     for (int i = 0; i < 6; i++) begin
-      target = modulus_index(2 * i + 3, i % 3);
+      target = modulus_index((2 * i + 3) % MODULI, i % 3);
       expect_read(config_address(target), shadow[target]);
     end
 
@@ -1440,6 +1520,7 @@ module ksw_tb;
       "extremes": gapless_run("extremes", 1'b0);
       "gaps": test_gaps();
       "backpressure": test_backpressure();
+      "result_hold": test_result_hold();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "core_reset_apb": test_core_reset_apb();

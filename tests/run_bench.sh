@@ -22,6 +22,7 @@ runs=(
   "+test=core_reset_apb +seed=9"
   "+test=both_resets +seed=10"
   "+test=registers +seed=11"
+  "+test=result_hold +seed=12"
 )
 
 mkdir -p "$build"

@@ -65,10 +65,10 @@ def check_case(case, tiles=None):
     """Result words against (x - delta) * P^-1 mod q, and delta's congruences."""
     const = case.const
     results = case.results()
-    count = [0] * model.NUM_LANES
+    count = [0] * case.lanes
     for tile in range(tiles or case.tiles):
         for c in range(model.COEFS):
-            for k in range(model.MODULI):
+            for k in range(2 * case.lanes):
                 if k == 1:
                     continue
                 lane = k // 2
@@ -95,6 +95,24 @@ def test_function_extremes():
     half = (case.const.p - 1) // 2
     deltas = [model.plain_result(case, 0, 100, 0, o)[1] for o in range(2)]
     assert deltas == [case.const.t * half, -case.const.t * half]
+
+
+def test_lane_count():
+    case = model.random_case("check", 23, 1, 1)
+    assert model.NUM_LANES == 6 and case.lanes == 6
+    assert len(case.const.moduli) == 12 and len(case.results()) == 6
+    assert len(case.config_words()) == 4 + 3 * 12
+    eight = model.random_case("check", 24, 15, 1, lanes=8)
+    assert eight.lanes == 8 and len(eight.results()) == 8
+    for lanes in (5, 9):
+        with pytest.raises(ValueError):
+            model.Constants(model.find_primes(2 * lanes, 25), 3)
+    with pytest.raises(ValueError):
+        model.random_case("check", 26, 12, 1)
+
+
+def test_function_eight_lanes():
+    check_case(model.random_case("check", 27, 2, 1, lanes=8))
 
 
 def test_lane_zero_stream_length():

@@ -1,4 +1,4 @@
-# Top-level RTL tests: correction alignment, a six-lane run, the workload's
+# Top-level RTL tests: correction alignment, an eight-lane run, the workload's
 # digit port spacing and the core reset boundary.
 # Run from the repository root: make -C tests/rtl (BUILD=dir builds elsewhere,
 # RTL_DIR=dir tests another copy of the RTL)
@@ -10,7 +10,7 @@ RTL := $(RTL_DIR)/ksw_pkg.sv $(filter-out $(RTL_DIR)/ksw_pkg.sv,$(wildcard $(RTL
 MODELS := $(ROOT)/tests/unit/ICGx1_ASAP7_75t_R.sv
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 --assert -Wno-fatal -Wno-lint -Wno-style
 
-TESTS := corr_align_tb lanes6_tb workload_tb reset_tb
+TESTS := corr_align_tb lanes8_tb workload_tb reset_tb
 
 .PHONY: test $(TESTS)
 

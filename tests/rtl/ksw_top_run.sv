@@ -1,11 +1,11 @@
 // Runs one case of tests/cases through ksw_top: writes the constants over
 // APB, starts the run, streams digits and keys without gaps and checks every
-// result word. Lanes above NUM_LANES in the case files are left out. With
+// result word. The case must be written for NUM_LANES lanes. With
 // CHECK_SPACING, consecutive digit passes of a tile must take their first
 // coefficient 256 cycles apart at the port, and every pass must start its
 // pair 0 the same number of cycles after that coefficient.
 module ksw_top_run #(
-  parameter int NUM_LANES = 8,
+  parameter int NUM_LANES = 6,
   parameter string CASE = "small",
   parameter bit STALL_RESULTS = 1'b0,
   parameter bit CHECK_SPACING = 1'b0
@@ -14,7 +14,7 @@ module ksw_top_run #(
   output int   errors
 );
 
-  localparam int CASE_LANES = 8;
+  localparam int CONFIG_WORDS = 4 + 6 * NUM_LANES;
   localparam int KEY_STRIDE = 7680;
   localparam int RESULT_STRIDE = 1024;
   localparam int SCAN_CHAINS = 4 * NUM_LANES + 5;
@@ -79,14 +79,20 @@ module ksw_top_run #(
   );
 
   // case files
-  logic [31:0] config_words [0:3+3*2*CASE_LANES];
+  logic [31:0] config_words [0:CONFIG_WORDS];
   logic [31:0] digit_words [0:3839];
-  logic [63:0] key_words [0:CASE_LANES*KEY_STRIDE-1];
-  logic [63:0] result_words [0:CASE_LANES*RESULT_STRIDE-1];
+  logic [63:0] key_words [0:NUM_LANES*KEY_STRIDE-1];
+  logic [63:0] result_words [0:NUM_LANES*RESULT_STRIDE-1];
   int          digits;
   int          tiles;
 
+  // a slot past the last constant shows a case written for more lanes
+  localparam logic [31:0] NO_WORD = 32'hFFFF_FFFF;
+
   initial begin
+    for (int i = 0; i <= CONFIG_WORDS; i++) begin
+      config_words[i] = NO_WORD;
+    end
     $readmemh({"tests/cases/", CASE, "_config.hex"}, config_words);
     $readmemh({"tests/cases/", CASE, "_digit.hex"}, digit_words);
     $readmemh({"tests/cases/", CASE, "_key.hex"}, key_words);
@@ -202,6 +208,10 @@ module ksw_top_run #(
     finished = 1'b0;
     errors = 0;
     #40;
+    if (config_words[CONFIG_WORDS - 1] == NO_WORD || config_words[CONFIG_WORDS] != NO_WORD) begin
+      $display("ERROR case %s is not written for %0d lanes", CASE, NUM_LANES);
+      errors++;
+    end
     apb_rst_n = 1'b1;
     #20;
     core_rst_n = 1'b1;

@@ -4,7 +4,7 @@
 // end of a cycle in which any logic behind the port is in reset.
 module reset_tb;
 
-  localparam int NUM_LANES = 8;
+  localparam int NUM_LANES = 6;
   localparam int SCAN_CHAINS = 4 * NUM_LANES + 5;
   localparam int KEY_STRIDE = 7680;
   // the shortest reset, 40 ns, is longer than 12 core_clk cycles
@@ -88,9 +88,9 @@ module reset_tb;
   );
 
   // small case
-  logic [31:0] config_words [0:51];
+  logic [31:0] config_words [0:3+6*NUM_LANES];
   logic [31:0] digit_words [0:3839];
-  logic [63:0] key_words [0:8*KEY_STRIDE-1];
+  logic [63:0] key_words [0:NUM_LANES*KEY_STRIDE-1];
 
   initial begin
     $readmemh("tests/cases/small_config.hex", config_words);
@@ -460,7 +460,7 @@ module reset_tb;
     $display("apb_rst_n falling: apb_rst_sync_n low after apb_clk edge %0d; rising: high after edge %0d",
              apb_sync_low, apb_sync_high);
     $display("APB read of ID begun in the first apb_clk cycle after an APB reset: %08x, PSLVERR %b", data, error);
-    if (error || data != 32'h4B53_0108) begin
+    if (error || data != {16'h4B53, 8'h01, 8'(NUM_LANES)}) begin
       errors++;
     end
 

@@ -1,10 +1,10 @@
-// Gapless run of the workload case (15 digits, 2 tiles) with the digit port
+// Gapless run of the workload case (11 digits, 2 tiles) with the digit port
 // spacing checked for every pair of consecutive digit passes in a tile. In
 // every lane the first refill word of a key bank must be written in the cycle
 // right after the last read of that bank.
 module workload_tb;
 
-  localparam int NUM_LANES = 8;
+  localparam int NUM_LANES = 6;
 
   logic finished;
   int   errors;

@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int CHAINS = 4 * LANES + 5;
   localparam real RESET_NS = 50.0;
 

@@ -1,13 +1,13 @@
-// Short run of ksw_top with six lanes on the small case, lanes 0 to 5, with
-// the result streams held off a quarter of the time.
-module lanes6_tb;
+// Short run of ksw_top built with eight lanes (15 primes and P) on the lanes8
+// case at 15 digits, with the result streams held off a quarter of the time.
+module lanes8_tb;
 
   logic finished;
   int   errors;
 
   ksw_top_run #(
-    .NUM_LANES(6),
-    .CASE("small"),
+    .NUM_LANES(8),
+    .CASE("lanes8"),
     .STALL_RESULTS(1'b1)
   ) run (
     .finished(finished),
