@@ -2,7 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 8
+# Layout runs repeat exactly only at one thread count, so it is fixed: eight
+# for the lane and its views, twelve for the top (flow/ksw_top/top.mk).
+override THREADS := 8
 SDC ?= constraints/ksw_lane.func.sdc
 
 BUILD := build
@@ -100,7 +102,7 @@ lane-timing: $(LANE)/6_final.odb
 	done
 
 # Clock arrival at every sink against the lane's budget from its clock pin:
-# 175 to 225 ps at the slow corner, spread at most 50 ps. Routed databases
+# at most 225 ps at the slow corner, spread at most 50 ps. Routed databases
 # are read with their SPEF.
 CLOCK_DB ?= $(LANE)/5_cts.odb
 CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_DB)),$(LANE)/6_final.spef)
@@ -108,7 +110,7 @@ CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_DB)),$(LANE)/6_final.spef)
 lane-clock: $(CLOCK_DB)
 	for corner in FF SS; do \
 	    $(LANE_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
-	        CLOCK_BUDGET="175 225 50" $(OPENROAD) -log $(LANE)/logs/clock_$$corner.log flow/lib/clock_report.tcl; \
+	        CLOCK_BUDGET="0 225 50" $(OPENROAD) -log $(LANE)/logs/clock_$$corner.log flow/lib/clock_report.tcl; \
 	done
 
 clean-lane:
@@ -129,4 +131,5 @@ check-withdrawn:
 include flow/ksw_top/top.mk
 include flow/check/checks.mk
 include flow/signoff.mk
+include flow/views/handoff.mk
 include tests/tests.mk

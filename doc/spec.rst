@@ -6,9 +6,10 @@ digit into the extended RNS basis Q·P, multiplies it by two key polynomials,
 accumulates over the digits, and then divides by the special prime P
 (mod-down). The accelerator carries four of these blocks, one per HBM stack.
 The block is one top level, ``ksw_top``, that holds ``NUM_LANES`` copies of one
-hardened lane partition, ``ksw_lane``. ``NUM_LANES`` is 8, and 6 or 7 are
-accepted. The clock is ``core_clk`` at 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C). The ports, registers and transfer rules are given in the interface
+hardened lane partition, ``ksw_lane``. ``NUM_LANES`` is 6, the count that the
+sizing rule gives (see `Size`_), and the RTL also builds with 7 or 8. The
+clock is ``core_clk`` at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The
+ports, registers and transfer rules are given in the interface
 document (doc/interface.rst). This document gives the arithmetic, the
 schedule, the units and their latencies, the resets, the test logic, and the
 floorplan and clocking.
@@ -43,7 +44,7 @@ For a modulus q the reduction of an integer y with -q·2^28 < y < q·2^28 is
              r in (-q, 2q): add q if r < 0, subtract q if r >= q
              result = y · R^-1 mod q, in [0, q)
 
-The reducers take the 48-bit values |y| < 2^47 (digits and δ), whose y_hi
+The reducers take the 48-bit values ``|y| < 2^47`` (digits and δ), whose y_hi
 fits in 20 bits. The Montgomery product of two 28-bit values is
 ``MM(x, y) = REDC(x·y)``. Since x·y < q·2^28 whenever one factor is below q,
 the result is in [0, q) for any 28-bit second factor.
@@ -160,7 +161,7 @@ Key words move from the north edge to the lanes through a fixed-latency pipe
 with no back-pressure inside. The lane writes a word into its write bank in the
 cycle after the word reaches the lane's input register, and it reads the key
 word of a pair in the cycle after the command reaches the lane's input
-register. The key bank wrapper asserts that a bank is never asked to read and
+register. The key buffer asserts that a bank is never asked to read and
 write in one cycle.
 
 Tail commit
@@ -208,7 +209,7 @@ skips its ``(c, P)`` pairs: they read no accumulator and give no result.
 The lead stream starts only after the last digit pass's last read of lane 0's
 P accumulator. The main stream follows at D_LEAD, which is after the last digit
 pass's last read of either accumulator, so no accumulator read port is ever
-asked for twice in one cycle. The accumulator wrapper asserts this.
+asked for twice in one cycle. The accumulator asserts this.
 
 The lead stream issues one coefficient every second cycle. It stalls only for
 result credits. The main stream repeats the lead stream's timing D_LEAD cycles
@@ -249,8 +250,8 @@ The mod-down pass's tail commit is at pair 253, so that the next tile's first
 digit pass is also opened ``T_COMMIT + 1`` cycles before it starts.
 
 A tile with d digits therefore takes ``256·(d+1) + LEAD_GAP + D_LEAD +
-TILE_GAP - 2 = 256·(d+1) + 26`` cycles in a gapless run, which is 4,122 cycles
-at 15 digits.
+TILE_GAP - 2 = 256·(d+1) + 26`` cycles in a gapless run, which is 3,098 cycles
+at 11 digits, the most that the six-lane chain of 11 primes takes.
 
 Latencies
 ~~~~~~~~~
@@ -276,6 +277,39 @@ last digit pair to lead stream LEAD_GAP     9
 last mod-down pair to next tile TILE_GAP    5
 result FIFO depth RESULT_DEPTH              40 words
 ==========================================  ===========
+
+Size
+----
+
+Each lane holds two Montgomery multipliers, two reducers, the key buffer on
+two ``fakeram_256x64`` and the accumulators on two ``fakeregfile_128x64``. The
+block therefore has four SRAMs per lane, 24 at six lanes.
+
+The first synthesis of the lane (run record "Lane: first synthesis") counted
+53,151 cells, about twice the 27,000 that the requirements estimate. Each
+Montgomery multiplier holds three 28 x 28 bit products and each reducer two,
+and the result FIFO is 40 words of flops. The same record gives about 28,400
+cells for the top at eight lanes. The six-lane top synthesizes to 31,425
+cells, more than its key pipes, result slices and constant copies alone would
+suggest, because the correction unit's Montgomery multiplier and t·u product
+(17,356 cells) do not shrink with the lane count.
+
+``NUM_LANES`` is the sizing parameter. The requirements accept 6 to 8 lanes,
+and the lane count is set to the one whose block comes nearest their total of
+about 232,000 cells:
+
+=====  ===============  =====  ===================================
+lanes  moduli           SRAMs  planned cells
+=====  ===============  =====  ===================================
+6      11 primes and P  24     6 x 53,141 + 31,425, about 350,000
+7      13 primes and P  28     about 399,000
+8      15 primes and P  32     8 x 53,200 + 28,400, about 453,000
+=====  ===============  =====  ===================================
+
+Six lanes come nearest, so the planned size is about 53,200 cells per lane,
+about 31,400 in the top and about 350,000 in all, with 24 SRAMs. The block is
+still well above the requirements' estimate. No unit is cut or padded to
+reach it.
 
 Resets
 ------
@@ -370,18 +404,24 @@ Lane
 ~~~~
 
 The lane is sized for its routed design at 52% utilization and 1.5:1, with
-die equal to core. The first synthesis gave about 53,000 cells and 6,700 um2
-of cells per lane, nearly twice the 3,500 um2 that the plan had assumed. The
+die equal to core. Synthesis gives about 53,000 cells and 6,700 um2 of cells
+per lane, nearly twice the 3,500 um2 that the plan had first assumed. The
 multipliers take most of it: each Montgomery multiplier has three 28-bit
-products and each reducer two, so a lane holds ten such arrays. Scan flops,
-repair and the clock tree add about a fifth, so 8,100 um2 of cells is
-planned. With 80 um2 of taps and 1,966 um2 of macros the core is
+products and each reducer two, so a lane holds ten such arrays. The routed
+lane at RTL freeze had 7,743 um2 of cells, 80 um2 of taps and 1,966 um2 of
+macros. Of its cells, 3,723 were hold buffers, most of them on scan pairs
+whose two flops hang on different clock leaves. The chains are now ordered by
+clock leaf after the tree is built (see `Clocking`_), which took 179 um2 of
+hold buffers out at the tree stage, so 7,564 um2 of cells is planned:
 
 .. code-block:: text
 
-   (8,100 + 80 + 1,966) / 0.52 = 19,512 um2
-   height = sqrt(19,512 / 1.5) = 114.05 um  ->  423 rows  = 114.21 um
-   width  = 1.5 x 114.21        = 171.32 um ->  3,173 sites = 171.34 um
+   (7,564 + 80 + 1,966) / 0.52 = 18,481 um2
+   height = sqrt(18,481 / 1.5) = 111.00 um  ->  412 rows   = 111.24 um
+   width  = 1.5 x 111.24        = 166.86 um  ->  3,090 sites = 166.86 um
+
+That is 18,561 um2 of die. The own floorplan check (tests/check_floorplan.tcl)
+holds the routed lane within one point of 52%.
 
 Both key banks (16.72 x 42.0 um each, too tall to stack in the lane) stand
 side by side at the north edge. The west bank is mirrored so that the pin edges
@@ -391,41 +431,56 @@ along the south carry the data flow over the full width: east from the pins
 through lift and key read to the multipliers and accumulators, and back west
 with the results. Every signal pin is on the west edge, grouped by interface,
 on M4 and M6 tracks that repeat every 0.192 um from the lane origin. Signals
-use M1 to M6, and the supply pins are the M6 straps.
+use M1 to M6, and the supply pins are the M6 straps. The key buffer map
+(doc/key_buffer.rst) gives the banks' places and pins.
 
 Top
 ~~~
 
-The top is square. The lanes stand in two columns of four, landscape, with
-channels of at most 12 um between the rows and a 10 um margin to the die
-edge. The spine between the columns holds all the top logic. Lane rows step
-by 126.144 um, the largest multiple of the 0.192 um track grid that keeps a
-channel under 12 um, and a 4.32 um band of rows under the south lanes carries
-the clock from the south-west corner. With the lane above
+The top is square. The six lanes stand in two columns of three, landscape,
+with channels of at most 12 um between the rows and a 10 um margin to the die
+edge. Lane rows step by 123.072 um, the largest multiple of the 0.192 um track
+grid that keeps a channel under 12 um, and a 4.32 um band of rows under the
+south lanes carries the clock from the south-west corner.
+
+The spine between the columns holds all the top logic, so its width is set by
+what it must hold. The eight-lane top had 5,831 um2 of cells at placement.
+Six lanes drop two key and two result pipes (about 400 um2), and the tree,
+hold and slew repair added about 30% there, so 7,000 um2 is planned at a
+density of 0.5 over the height of the lane stack and the clock band. The 396
+key pins need every second M5 track at the north end of the spine. The wider
+of the two, plus the lanes' 1.08 um halos, sets the spine:
 
 .. code-block:: text
 
-   channel     = 126.144 - 114.21                  = 11.93 um
-   lane rows   at y = 14.400 + 126.144 n            (10 um margin + 4.32 um band)
-   die         = 14.400 + 3 x 126.144 + 114.21 + 10  = 517.04, 517.05 um on the grid
-   west lanes  at x = 10.176, east lanes at x = 335.616
-   spine       = 335.616 - (10.176 + 171.342)       = 154.10 um
+   stack       = 2 x 123.072 + 111.24               = 357.38 um
+   cells       = 7,000 / 0.5 / (357.38 + 4.32)     = 38.71 um
+   key pins    = 396 x 2 x 0.048                    = 38.02 um
+   spine       >= 38.71 + 2 x 1.08                  = 40.87 um
+   die         = 2 x 9.99 + 2 x 166.86 + 40.87      = 394.57, 395.01 um on the grids
+   west lanes  at x = 10.176, east lanes at x = 218.112, spine 41.076 um
+   lane rows   at y = 14.400 + 123.072 n, channel 123.072 - 111.24 = 11.832 um
+
+The die comes out 395.01 um square, against 517.05 um for the eight-lane
+top. The stack needs only 381.7 um of height, so 13 um of rows run along the
+north edge above the north lanes.
 
 Lane ``n`` sits in row ``n/2`` from the south, in the west column for even
 ``n``. West-column lanes are mirrored, so that every lane's pin edge faces the
 spine. Lane origins lie on the 0.192 um grid common to the M4 and M6 tracks,
 so every lane pin lands on a top routing track. Keys enter at the north end of
 the spine and run south. The digit enters from the west through the channel
-between rows 1 and 2 to the spine centre, where the sequencer, the correction
-unit and the broadcast root sit. Results leave the spine eastward through the
+between rows 0 and 1 into the spine, where the sequencer, the correction unit
+and the broadcast root sit. Results leave the spine eastward through the two
 channels between the east lanes. Each lane's result stream keeps all its pins
-in one channel, three lanes in the south and north channels and two in the
-middle one, on M2, M4 and M6. The result edge registers stand at the east side
-of the spine, level with their pins, so that only the port wires run through
-the channel. A channel is 11.93 um high and has no room for the registers as
-well, because the lanes beside it leave no horizontal track free. APB enters
-at the south end of the spine. Signals use M1 to M7. M8 and M9 carry power
-only.
+in one channel, lanes 0 to 2 in the south channel and lanes 3 to 5 in the
+north one, on M2, M4 and M6 (198 pins in a channel). The result edge
+registers stand at the east side of the spine, level with their pins, so
+that only the port wires run through the channel. A channel has no room for
+the registers as well, because the lanes beside it leave no horizontal track
+free. APB, the resets and the test ports enter at the south end of the spine,
+and core_clk at the south-west corner. Signals use M1 to M7. M8 and M9 carry
+power only. The pin order of both levels is listed in doc/pin_order.rst.
 
 Power
 ~~~~~
@@ -439,46 +494,74 @@ Clocking
 ~~~~~~~~
 
 core_clk enters at the south-west corner, at the chip spine's tap shared with
-the NTT unit. It runs along the south margin into the spine and north with a
-tap at each lane row. The budgets are:
+the NTT unit. It runs along the south band into the spine and north to a tap
+at each lane row. The budgets are:
 
-=====================================  ==========================
+=====================================  =====================================
 item                                   limit
-=====================================  ==========================
+=====================================  =====================================
 insertion delay to any flop            595 ps, lanes included
 top port to lane clock pin             at most 330 ps, matched within 20 ps
-lane clock pin to its flops            175 to 225 ps
+lane clock pin to its flops            at most 225 ps, spread at most 50 ps
 skew                                   100 ps
-skew inside a lane                     50 ps
-=====================================  ==========================
+=====================================  =====================================
+
+The split adds up as 330 + 225 = 555 ps of insertion against 595, and 20 ps
+between lane pins plus 50 ps inside a lane leave 30 ps for the top's own
+registers against the lanes' mean. An earlier split also set a floor of 175
+ps inside the lane. It served no budget, since the top balances its registers
+to the lanes' measured mean latency and only the spread and the sum enter the
+limits, so it was dropped. The flat timing check (flow/check/flat_timing.tcl)
+measures insertion and skew over both levels.
 
 The top's own registers are balanced to the mean arrival at the lanes'
 registers. Port budgets count from the mean clock arrival at the registers at
 both levels, so the neighbouring units must clock their port registers at
-the same mean latency (see `Integration`_).
+the same mean latency (see `Integration`_). A port register on a leaf later
+than that mean would lose the difference from its hold slack, so the port
+registers of the digit, key and result streams sit on leaves no later than
+the mean.
+
+Lane tree
+^^^^^^^^^
+
+The lane's tree is one balanced tree of SLVT BUFx12 from the clock pin, with
+leaf clusters of at most 14 sinks within 30 um. The memories' clock pins are
+kept off it during the build and get leaf buffers of their own beside their
+pin edges. The scan chains, stitched by location at placement, are then
+ordered by clock leaf: each chain keeps its flops and its ports but takes
+them leaf by leaf, in the order in which the placement walk first reached each
+leaf. A scan pair across two leaves sees their skew on a path of one wire, so
+the order decides most of the hold repair. It cut the leaf changes along the
+chains from 3,798 to 527 and the hold buffers at the tree stage from 3,723 to
+1,267.
+
+Top trunk
+^^^^^^^^^
 
 The trunk is built by script, not by the tree builder. From the port a buffer
 drives the clock east along the band of rows under the south lanes to the
-spine, up the spine to the middle of the lane stack, and from there it halves
-the rows twice, so every row tap is the same wire length from the port (about
-690 um). Each tap drives three buffers: one at the pin end of each lane's
-74 um run, west and east, and one beside the tap that roots the tree of the
-top's registers in that row. The lane pins are thus driven from 2 um away,
-and the long runs hang on the tap, whose two halves are alike. The repeaters
-are SLVT BUFx16f at most 250 um apart, on wires of twice the spacing. With
-LVT repeaters every 70 um the trunk took 501 ps to the lane pins, about half
-of it in the repeaters.
+spine, and up the spine to the root at the middle row. From the root each
+row's branch runs half a row pitch (61.5 um) north or south to a repeater and
+half a pitch on to its tap. The middle row's branch goes north and turns back
+to its tap, so the three taps are the same wire length and the same number of
+buffers from the port. Each tap drives three buffers: one at the pin end of
+each lane's run, west and east, 2 um from the lane's clock pin, and one beside
+the tap that roots the tree of the top's registers in that row. The repeaters
+are SLVT BUFx16f at most 250 um apart, on wires of twice the spacing.
 
 The tree builder hangs the top's registers and clock gates below the register
-buffers and builds a tree behind each clock gate. Wire repair then splits the
-trees' long nets, with the trunk kept from it. The builder balances each
-listed net on its own, so a register behind a gate comes a gate and a tree
-later than one on the row's own tree. The clock script then balances the
-leaves. Each buffer or gate that drives registers, and whose registers are
-early against the lanes' mean register arrival (the lane pins plus 182.6 ps,
-the lane's own mean latency from its final clock report), gets a line of
-SLVT BUFx2 delay buffers in front of its clock input. A late leaf is left as
-it is.
+buffers and builds a tree behind each clock gate, with leaf clusters as small
+as the lane's so that each leaf buffer stands among its registers. Wire
+repair then splits the trees' long nets, with the trunk kept from it. The
+builder balances each listed net on its own, so a register behind a gate
+comes a gate and a tree later than one on the row's own tree. The clock
+script then handles the leaves in two steps. A leaf that clocks stream port
+registers and is later than the lanes' mean register arrival is fed from its
+parent's input, one level earlier, at most three times. Then every buffer or
+gate that drives registers, and whose registers are early against that mean
+(the lane pins plus the lane's own mean latency from its final clock report),
+gets a line of SLVT BUFx2 delay buffers in front of its clock input.
 
 Integration
 -----------
@@ -494,6 +577,84 @@ registers. The NTT unit, the key fetch unit and the result consumer must clock
 their own port registers at that same mean latency, within the 100 ps skew
 limit, or give the difference back from their own budgets.
 
+Verification
+------------
+
+The reference model (model/ksw_model.py) computes the block's function per
+coefficient with exact integers, following `Arithmetic`_, for any lane count
+from 6 to 8. model/gen_cases.py writes the test cases into tests/cases/ from
+it. The model's own tests (``make test-model``) compare the Montgomery steps
+with plain modular arithmetic, and every result word with (x - δ)·P^-1 mod q
+and δ's two congruences.
+
+The self-checking testbench (tb/ksw_tb.sv) drives ``ksw_top`` at six lanes
+from this specification and the interface document, and never looks inside
+the design. It compares every result word, mod-down results included, with
+the model's word for that lane, tile, coefficient and modulus, and checks the
+stream and APB rules at every port. A run also fails on any assertion in the
+RTL. The bench has these runs, in design.json and in ``make test-bench``:
+
+==================  ======================================================
+run                 content
+==================  ======================================================
+``workload``        11 digits (the most at six lanes) over 2 tiles with no
+                    gaps. Prints ``FIGURE digit_tile_cycles`` and the tile
+                    period.
+``gaps``            random gaps on the digit stream, one key stream and one
+                    result stream, and an APB reset alone in mid-run
+``digits1``         one digit per tile
+``digits4``         an even digit count
+``extremes``        moduli at both ends of their range, t = 2^20 - 1,
+                    extreme digits, keys and terms
+``backpressure``    one result stream held for 250 cycles, then lane 0's,
+                    then the last two words of a run
+``result_hold``     every result stream held from tile 0's last digit until
+                    a whole mod-down pass after the last digit pass could have
+                    ended, then lane 5's alone through tile 1's
+``core_reset``      a core reset in mid-run with part-full result FIFOs
+``apb_reset``       an APB reset in each cycle of a write
+``core_reset_apb``  a core reset in each cycle of a write
+``both_resets``     both resets together at a random point of a run
+``registers``       register map, errors, writes while BUSY
+==================  ======================================================
+
+In the six-lane ``workload`` run of ``make test-bench``, consecutive digit
+passes of a tile take their first coefficient 256 cycles apart
+(``FIGURE digit_tile_cycles 256``), and the tile period is 3,098 cycles,
+which is 256·12 + 26. In ``result_hold`` the lead stream waits for credits
+while every lane's FIFO is full, and each lane's ``no_overflow`` assertion
+watches every push.
+
+The lanes' assertions (one request per accumulator read port, no read and
+write of a key bank in one cycle, no push into a full result FIFO, no reducer
+or multiplier shared by two passes) are armed once the lane has seen its reset
+for at least 8 cycles, and are checked in every run from then on.
+
+The bench may not look inside the design, so the RTL tests of the top
+(``make test-rtl``) measure what only the inside shows:
+
+=================  =========================================================
+test               content
+=================  =========================================================
+``corr_align_tb``  In every lane the subtract register holds pair (c, a)
+                   exactly 7 cycles after the correction unit's output
+                   register took δ(c). Its value is (A(c) - REDC(δ(c))) mod q,
+                   with A(c) the accumulator word at address c, and equals
+                   the value that the model's result word implies.
+``workload_tb``    the workload case with the digit port spacing checked for
+                   every pair of passes, and each key bank refilled in the
+                   cycle after its last read
+``reset_tb``       the core reset edges at the ports, the top's units and
+                   every lane
+``lanes8_tb``      ``ksw_top`` built with ``NUM_LANES`` = 8 (15 primes and P)
+                   on a 15-digit case, with the result streams held off a
+                   quarter of the time
+=================  =========================================================
+
+A four-state simulation in Icarus (``make test-xcheck``) checks that no
+control output is unknown after reset. The lane's units have their own tests
+(``make test-unit``).
+
 RTL freeze
 ----------
 
@@ -503,13 +664,32 @@ report, a review finding or a failing test, is listed below, and is followed
 by a rebuild of every level that it touches. Coverage (90% of lines and
 branches) runs in the landing checks from this freeze on.
 
-==================  ================================  ==========================================
-file                change                            reason
-==================  ================================  ==========================================
-ksw_top_apb.sv      APB read data taken from the      sign-off crossings check: the read data
-                    core's held read data alone, not  joined ack_error and ack_rdata, two core
-                    also gated by ack_error           domain signals, ahead of the apb_clk
-                                                      register. The core already answers an
-                                                      error with zero read data, so the APB
-                                                      outputs are unchanged.
-==================  ================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - file
+     - change
+     - reason
+   * - ksw_top_apb.sv
+     - APB read data taken from the core's held read data alone, not also
+       gated by ack_error
+     - Sign-off crossings check: the read data joined ack_error and
+       ack_rdata, two core domain signals, ahead of the apb_clk register. The
+       core already answers an error with zero read data, so the APB outputs
+       are unchanged.
+   * - ksw_top.sv, ksw_top_regs.sv, ksw_top_bcast.sv, ksw_top_seq.sv,
+       ksw_top_reset.sv
+     - ``NUM_LANES`` default 8 to 6, and the reset tree's ``ROWS`` 4 to 3
+     - A review finding: the lane count had not been set by the sizing rule.
+       Six is the count within 6 to 8 that comes nearest the requirements'
+       total (see `Size`_).
+   * - ksw_lane_control.sv, ksw_lane_accumulator.sv, ksw_lane_keybuffer.sv,
+       ksw_lane_result_fifo.sv, ksw_accbank.sv, ksw_keybank.sv
+     - The lane's assertions are armed once the lane has seen its reset for
+       8 cycles. The wrapper assertions of ksw_accbank and ksw_keybank move
+       into their parents. This is simulation-only assertion logic, which
+       synthesis drops, so the netlist is unchanged.
+     - The top's gate-level simulation failed: from a random start,
+       no_reducer_conflict fired in a lane before the top's registered reset
+       tree had reset that lane.

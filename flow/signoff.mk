@@ -39,6 +39,7 @@ views:
 	$(MAKE) levels
 	$(MAKE) top-views
 	$(MAKE) views-copy
+	$(MAKE) views-listing
 
 # GDS, LEF, Liberty at three corners, netlist, SPEF and both modes'
 # constraints, whose mode files source the common file beside them
@@ -63,39 +64,51 @@ vt-share:
 	openroad -no_init -python -exit flow/check/vt_share.py --lane $(VT_LANE_DB) --top $(VT_TOP_DB)
 
 # sign-off run
-# The command judges each level, the lane first, since the top's levels check
-# reads the lane's report. Our own checks run beside it. Every item runs
+# The lane's sign-off and its own checks run beside the top's flow. The top's
+# items wait for the lane's verdict, since the top's levels check reads the
+# lane's report, and the top's scan shift simulation, which takes about an
+# hour in Icarus, runs beside the others, which run in turn. Every item runs
 # whatever the others gave, and the summary fails the run. A failed build
 # stops the run instead, since the checks would then judge the databases of
 # an earlier build.
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN := $(SIGNOFF_OUT)/own
 
-# One core of the eight stays with the top's scan shift simulation.
+# jobs of the lane's run beside the top's twelve threads, and of the top's run
+LANE_SIGNOFF_JOBS ?= 3
 SIGNOFF_JOBS ?= 7
 
-# Items in the order of the summary. The top's scan shift simulation takes
-# hours in Icarus, so it starts first and runs beside the others, which run
-# in turn.
+# Items in the order of the summary
 SIGNOFF_LEVELS := signoff-ksw_lane signoff-ksw_top
 SIGNOFF_OWN := flat-timing lane-pins vt-share lane-floorplan top-floorplan withdrawn lane-clock \
     scan-shift-lane scan-shift-top four-state rtl-tests
 SIGNOFF_ITEMS := $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
-SIGNOFF_IN_TURN := $(filter-out scan-shift-top,$(SIGNOFF_ITEMS))
+SIGNOFF_LANE_SIDE := signoff-ksw_lane lane-floorplan lane-clock scan-shift-lane four-state rtl-tests
+SIGNOFF_TOP_IN_TURN := signoff-ksw_top flat-timing lane-pins vt-share top-floorplan withdrawn
 
-.PHONY: signoff signoff-checks signoff-in-turn signoff-summary $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
+.PHONY: signoff signoff-lane-side signoff-top-side signoff-top-in-turn signoff-summary \
+    $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
 signoff:
-	$(MAKE) levels
 	rm -rf $(OWN)
-	-$(MAKE) signoff-checks
+	mkdir -p $(OWN)
+	date +%s > $(OWN)/start
+	$(MAKE) kit
+	$(MAKE) lane-gds
+	$(MAKE) lane-views
+	$(MAKE) -j 2 signoff-lane-side signoff-top-side
 	$(MAKE) signoff-summary
 
-signoff-checks:
-	$(MAKE) -j 2 signoff-item-scan-shift-top signoff-in-turn
+signoff-lane-side:
+	-$(MAKE) -j 1 $(addprefix signoff-item-,$(SIGNOFF_LANE_SIDE))
 
-signoff-in-turn:
-	$(MAKE) -j 1 $(addprefix signoff-item-,$(SIGNOFF_IN_TURN))
+signoff-top-side:
+	$(MAKE) top-gds
+	until [ -f $(OWN)/signoff-ksw_lane.status ]; do sleep 30; done
+	-$(MAKE) -j 2 signoff-item-scan-shift-top signoff-top-in-turn
+
+signoff-top-in-turn:
+	$(MAKE) -j 1 $(addprefix signoff-item-,$(SIGNOFF_TOP_IN_TURN))
 
 # An item's output goes to its log and its verdict to a status file. Items
 # call make through SUBMAKE, so that 'make -n signoff' lists them without
@@ -111,7 +124,7 @@ signoff_item = mkdir -p $(OWN) && \
 signed_off = grep -E '^SIGNOFF [A-Z]+' $(OWN)/$(1).log | tail -n 1 | grep -Eq '^SIGNOFF PASS\b'
 
 signoff-item-signoff-ksw_lane:
-	@$(call signoff_item,signoff-ksw_lane,signoff run signoff/ksw_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ksw_lane; $(call signed_off,signoff-ksw_lane))
+	@$(call signoff_item,signoff-ksw_lane,signoff run signoff/ksw_lane.toml -j $(LANE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ksw_lane; $(call signed_off,signoff-ksw_lane))
 
 signoff-item-signoff-ksw_top:
 	@$(call signoff_item,signoff-ksw_top,signoff run signoff/ksw_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ksw_top; $(call signed_off,signoff-ksw_top))
@@ -160,6 +173,7 @@ signoff-item-rtl-tests:
 # A missing status counts as a failure.
 signoff-summary:
 	@echo "sign-off run, logs in $(OWN)"
+	@if [ -f $(OWN)/start ]; then echo "wall time $$(( ($$(date +%s) - $$(cat $(OWN)/start)) / 60 )) minutes"; fi
 	@failed=0; passed=0; unsigned=""; \
 	for item in $(SIGNOFF_ITEMS); do \
 	    verdict=$$(cat $(OWN)/$$item.status 2>/dev/null || echo fail); \

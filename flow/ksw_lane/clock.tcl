@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
     puts "clock delay buffer $name removed"
 }
 
+
 # a clock buffer fed from the clock port through buffers and inverters only
 proc ungated {inst} {
     while {1} {
@@ -154,6 +155,127 @@ foreach iterm $memory_clock_pins {
     $iterm connect $net
     puts "memory clock $name: twin of [$leaf getName], fed from the input of [$parent getName]"
 }
+global_connect
+
+# Leaf balancing
+# The builder balances each gate's tree on its own, so the registers behind
+# the result FIFO's entry gates came a gate and a tree after the datapath's
+# (up to 224 ps against 168 at SS once routed, spread 62 ps, budget 50).
+# Every leaf driver whose registers or memory clock pins are early against
+# the gated registers' mean gets a line of delay buffers in front of its
+# input, gated leaves included, since small gates' trees come early. The first pass puts one buffer in front of each early leaf and
+# measures its step, since a memory twin's buffer drives a heavier load than
+# a register leaf's. The later passes add what the measured step calls for.
+proc driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc behind_gate {inst} {
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]]} {
+            return 0
+        }
+        set inst [driver_of_net [$input getNet]]
+        if {$inst eq "NULL"} {
+            return 0
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set leaf_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set driver [driver_of_net [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [$driver findITerm A] ne "NULL"} {
+        dict lappend leaf_pins [$driver getName] [$inst getName]/CLK
+    }
+}
+foreach iterm $memory_clock_pins {
+    set driver [driver_of_net [$iterm getNet]]
+    dict lappend leaf_pins [$driver getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set gated_pins {}
+dict for {driver pins} $leaf_pins {
+    if {[behind_gate [$block findInst $driver]]} {
+        lappend gated_pins {*}$pins
+    }
+}
+
+set_propagated_clock [all_clocks]
+set delay_step_ps 15.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delay_count 0
+set step [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set target [mean_arrival $gated_pins]
+    set before [dict create]
+    set early 0
+    dict for {driver pins} $leaf_pins {
+        set mean [mean_arrival $pins]
+        dict set before $driver $mean
+        set leaf_step [expr {[dict exists $step $driver] && [dict get $step $driver] > 0 ? [dict get $step $driver] : $delay_step_ps}]
+        set count [expr {int(round(($target - $mean) / $leaf_step))}]
+        if {$count < 1} {
+            continue
+        }
+        if {![dict exists $step $driver]} {
+            set count 1
+        }
+        incr early
+        set leaf [$block findInst $driver]
+        lassign [$leaf getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set input [$leaf findITerm A]
+            incr delay_count
+            set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
+            set line [odb::dbNet_create $block clock_delay_${delay_count}_net]
+            $line setSigType CLOCK
+            [$delay findITerm A] connect [$input getNet]
+            [$delay findITerm Y] connect $line
+            $input disconnect
+            $input connect $line
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+        }
+        dict set step $driver -$count
+    }
+    puts [format "leaf balancing pass %d: %d of %d leaves early against the gated registers' %.1f ps" \
+        $pass $early [dict size $leaf_pins] $target]
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    dict for {driver count} $step {
+        if {$count < 0} {
+            set mean [mean_arrival [dict get $leaf_pins $driver]]
+            dict set step $driver [expr {max(1.0, ($mean - [dict get $before $driver]) / -$count)}]
+        }
+    }
+}
+puts "leaf balancing: $delay_count delay buffers"
 global_connect
 
 # scan order by clock leaf

@@ -81,10 +81,12 @@ foreach iterm $sinks {
 # Trunk
 # The port is at the south-west corner. The first buffer stands beside it,
 # repeaters carry the clock east along the band of rows under the south lanes
-# and up the spine to the root at the middle of the lane stack. From there
-# the trunk halves the rows at each level, so every row tap is the same
-# distance from the port. The trunk is about 800 um long, so its repeaters
-# are SLVT: with LVT repeaters it took 501 ps to the lane pins.
+# and up the spine to the root at the middle row. Every row's branch then
+# runs half a row pitch north or south to a repeater and half a pitch on to
+# its tap, the middle row's branch turning back to it, so the three taps are
+# the same wire length and the same number of buffers from the port. The
+# repeaters are SLVT, as the lanes' trees are, so that both follow the
+# corners alike.
 set core [$block getCoreArea]
 set band_y [$core yMin]
 set port_box [[$block findBTerm $clock_port] getBBox]
@@ -92,29 +94,19 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set entry_x [expr {max($port_x, [$core xMin] + [$trunk_master getWidth])}]
 set entry [place_clock_buffer clock_entry $entry_x $band_y $port_net]
 set south [place_clock_run clock_south $entry $entry_x $band_y $spine_x $band_y]
-set root_y [expr {([lindex $tap_y 0] + [lindex $tap_y end]) / 2}]
+if {$row_count != 3} {
+    error "clock: the trunk is drawn for three lane rows, not $row_count"
+}
+set root_y [lindex $tap_y 1]
 set root [place_clock_run clock_spine $south $spine_x $band_y $spine_x $root_y]
+set half_pitch [expr {([lindex $tap_y 2] - [lindex $tap_y 0]) / 4}]
 
-proc split_clock_rows {name input y rows} {
-    global tap_y spine_x
-    if {[llength $rows] == 1} {
-        return [list [lindex $rows 0] $input]
-    }
-    set half [expr {[llength $rows] / 2}]
-    set taps {}
-    foreach part [list [lrange $rows 0 $half-1] [lrange $rows $half end]] side {south north} {
-        set part_y [expr {([lindex $tap_y [lindex $part 0]] + [lindex $tap_y [lindex $part end]]) / 2}]
-        set net [place_clock_run ${name}_$side $input $spine_x $y $spine_x $part_y]
-        lappend taps {*}[split_clock_rows ${name}_$side $net $part_y $part]
-    }
-    return $taps
+set row_taps {}
+foreach row {0 1 2} turn [list [expr {$root_y - $half_pitch}] [expr {$root_y + $half_pitch}] [expr {$root_y + $half_pitch}]] {
+    set net [place_clock_buffer clock_branch_${row}_1 $spine_x $turn $root]
+    set net [place_clock_buffer clock_branch_${row}_2 $spine_x [lindex $tap_y $row] $net]
+    lappend row_taps $row $net
 }
-
-set rows {}
-for {set row 0} {$row < $row_count} {incr row} {
-    lappend rows $row
-}
-set row_taps [split_clock_rows clock_trunk $root $root_y $rows]
 
 # Row taps
 # Each tap drives a buffer at the pin end of each lane's run, the same
@@ -195,10 +187,14 @@ foreach inst [$block getInsts] {
     }
 }
 lappend tree_nets [[[$block findBTerm apb_clk] getNet] getName]
+
+# Leaf clusters are kept small, as in the lane, so that every leaf buffer
+# stands among its registers. On the eight-lane top the result edge slices
+# hung on long leaf wires and read 84 ps of clock slew at TT (limit 60).
 clock_tree_synthesis -clk_nets $tree_nets \
     -root_buf $register_buffer \
     -buf_list $tree_buffers \
-    -sink_clustering_enable
+    -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 30
 
 # Wire repair on the trees alone. The repair splits every clock net longer
 # than its limit (151 um here) and stops at a kept one, so the trunk is open
@@ -354,14 +350,113 @@ proc add_delay {driver} {
 estimate_parasitics -placement
 set lane_pins [lmap lane $lanes {expr {"[$lane getName]/$clock_port"}}]
 set lane_mean [expr {[mean_arrival $lane_pins] + $lane_clock_mean_ps}]
+
+# Port registers
+# Port budgets count from the mean register arrival, so a port register on
+# a leaf later than the mean loses the difference from its hold slack (the
+# eight-lane top's digit port registers sat 50 ps late and missed hold by
+# 19 ps). Most port registers are behind clock gates, whose trees hang a gate
+# and three levels below the row's register tree. A late leaf of port
+# registers, or the gate in front of it, is hung on its row's register root
+# instead, when it stands within reach of it; the balancing below then
+# brings it up to the mean. Other leaves are treated alike once they are
+# more than late_leaf_margin_ps late, which keeps the top's spread within
+# the skew limit.
+proc stream_port_registers {} {
+    global block port_streams
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp "^([join $port_streams |])" $name] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(SDF|DFF)} $master]} {
+                        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {D QN Q}} {
+                            dict set registers [$inst getName] 1
+                        }
+                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                        set other [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
+                        lappend next [[$inst findITerm $other] getNet]
+                    }
+                }
+            }
+            set nets [lsearch -all -inline -not -exact $next NULL]
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set port_leaves [dict create]
+foreach name [stream_port_registers] {
+    set leaf [driver_inst [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$leaf ne "NULL"} {
+        dict set port_leaves [$leaf getName] 1
+    }
+}
 set leaves [register_leaves]
+set port_reach [ord::microns_to_dbu $port_root_reach]
+set rehung [dict create]
+estimate_parasitics -placement
+dict for {driver pins} $leaves {
+    set allowed [expr {[dict exists $port_leaves $driver] ? 0.0 : $late_leaf_margin_ps}]
+    if {[mean_arrival $pins] <= $lane_mean + $allowed} {
+        continue
+    }
+    set target [$block findInst $driver]
+    set parent [driver_inst [[clock_input $target] getNet]]
+    while {$parent ne "NULL" && ![string match ICG* [[$parent getMaster] getName]] &&
+           [$parent getName] ni $trunk_insts && [lsearch -exact $register_roots $parent] < 0} {
+        set parent [driver_inst [[clock_input $parent] getNet]]
+    }
+    if {$parent ne "NULL" && [string match ICG* [[$parent getMaster] getName]]} {
+        set target $parent
+    }
+    if {[dict exists $rehung [$target getName]]} {
+        continue
+    }
+    lassign [$target getLocation] x y
+    set nearest 0
+    for {set row 1} {$row < $row_count} {incr row} {
+        if {abs($y - [lindex $tap_y $row]) < abs($y - [lindex $tap_y $nearest])} {
+            set nearest $row
+        }
+    }
+    lassign [[lindex $register_roots $nearest] getLocation] root_x root_y
+    if {abs($x - $root_x) + abs($y - $root_y) > $port_reach} {
+        puts "late leaf $driver is out of reach of row $nearest's register root"
+        continue
+    }
+    set input [clock_input $target]
+    $input disconnect
+    $input connect [lindex $register_nets $nearest]
+    dict set rehung [$target getName] $nearest
+}
+puts "late leaves: [dict size $rehung] leaves or gates hung on their row's register root"
+
 set added [dict create]
 dict for {driver pins} $leaves {
     dict set added $driver 0
 }
 
-# The first pass adds one buffer to each early leaf and measures its step;
-# the later ones add what the measured step calls for.
+# Each pass adds what a leaf's step calls for, taken as delay_step_ps until
+# the pass after its first buffers measures it. Port leaves round down, so
+# that they stay no later than the mean.
 set step [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
@@ -370,15 +465,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     dict for {driver pins} $leaves {
         set mean [mean_arrival $pins]
         dict set before $driver $mean
-        set leaf_step [expr {[dict exists $step $driver] ? [dict get $step $driver] : 0.0}]
-        if {$mean >= $lane_mean - $leaf_step / 2 || [dict get $added $driver] >= $delay_line_limit} {
+        set leaf_step [expr {[dict exists $step $driver] && [dict get $step $driver] > 0 ? [dict get $step $driver] : $delay_step_ps}]
+        if {[dict exists $port_leaves $driver]} {
+            set count [expr {int(floor(($lane_mean - $mean) / $leaf_step))}]
+        } else {
+            set count [expr {int(round(($lane_mean - $mean) / $leaf_step))}]
+        }
+        if {$count < 1 || [dict get $added $driver] >= $delay_line_limit} {
             continue
         }
         incr early
-        set count 1
-        if {$leaf_step > 0} {
-            set count [expr {max(1, int(round(($lane_mean - $mean) / $leaf_step)))}]
-        }
         set count [expr {min($count, $delay_line_limit - [dict get $added $driver])}]
         for {set i 0} {$i < $count} {incr i} {
             add_delay $driver
@@ -412,6 +508,13 @@ dict for {driver pins} $leaves {
 }
 puts [format "top registers on core_clk: %d leaves, %d delay buffers, %.1f to %.1f ps against the lanes' mean %.1f ps" \
     [dict size $leaves] $delay_count $low $high $lane_mean]
+set port_high -1e9
+foreach driver [dict keys $port_leaves] {
+    if {[dict exists $leaves $driver]} {
+        set port_high [expr {max($port_high, [mean_arrival [dict get $leaves $driver]])}]
+    }
+}
+puts [format "port register leaves: %d, latest %.1f ps against the mean %.1f ps" [dict size $port_leaves] $port_high $lane_mean]
 foreach lane_pin $lane_pins {
     puts [format "lane pin %s: %.1f ps" $lane_pin [get_property [get_pins $lane_pin] arrival_max_rise]]
 }

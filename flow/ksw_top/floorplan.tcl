@@ -42,7 +42,12 @@ set stack_height [expr {($lane_rows - 1) * $row_pitch + $lane_height}]
 set row_height [ord::microns_to_dbu 0.27]
 set margin [ord::microns_to_dbu $core_margin]
 set band [ord::microns_to_dbu $clock_band]
-set spine_min [ord::microns_to_dbu $spine_min_width]
+set key_pins [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] key_*]]
+set spine_for_cells [expr {$top_cell_area / $spine_density / [ord::dbu_to_microns [expr {$band + $stack_height}]]}]
+set spine_for_keys [expr {$key_pins * $key_pin_pitch}]
+set spine_min [ord::microns_to_dbu [expr {max($spine_for_cells, $spine_for_keys) + 2 * $lane_halo}]]
+puts [format "floorplan: spine at least %.2f um for %.0f um2 of cells, %.2f um for %d key pins" \
+    $spine_for_cells $top_cell_area $spine_for_keys $key_pins]
 set side [snap_up [expr {2 * $margin + max($band + $stack_height, 2 * $lane_width + $spine_min)}] $row_height]
 while 1 {
     set core_high [expr {$side - $margin}]

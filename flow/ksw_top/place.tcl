@@ -38,6 +38,60 @@ if {[file exists $scan_stitch_script]} {
     puts "no scan stitching: $scan_stitch_script not present"
 }
 
+# Correction broadcast
+# Each correction bit runs from the correction register to one row register
+# in every lane row. On the routed eight-lane top 18 of these nets, about
+# 300 um long, missed the slew limit at the slow corner, so the registers of
+# each row get a buffer of their own beside them, and repair sees short
+# branches to size.
+set row_loads {}
+foreach net [$block getNets] {
+    if {![regexp {^u_bcast\.g_row\\?\[([0-9]+)\\?\]\.corr_clk$} [$net getName] -> row]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            set data [$inst findITerm D]
+            dict lappend row_loads [[$data getNet] getName] $row $data
+        }
+    }
+}
+set row_master [[ord::get_db] findMaster $row_buffer]
+set row_buffers 0
+dict for {name loads} $row_loads {
+    set by_row {}
+    foreach {row iterm} $loads {
+        dict lappend by_row $row $iterm
+    }
+    if {[dict size $by_row] < 2} {
+        continue
+    }
+    set net [$block findNet $name]
+    dict for {row iterms} $by_row {
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        incr row_buffers
+        set buffer [odb::dbInst_create $block $row_master corr_row_buffer_$row_buffers]
+        set output [odb::dbNet_create $block corr_row_buffer_${row_buffers}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+global_connect
+puts "correction broadcast: $row_buffers row buffers on [dict size $row_loads] nets"
+
 # electrical and setup repair
 estimate_parasitics -placement
 buffer_ports

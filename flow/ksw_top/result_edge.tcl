@@ -162,6 +162,29 @@ while {$growing} {
     }
 }
 
+# The slices of a channel are spread over result_spread times its height
+# along the spine's east side. Within the channel's own height, the 1,300
+# cells of a channel's three slices overflowed global routing at the
+# channel's mouth on the six-lane top, whose spine is 41 um wide.
+set east_lanes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
+    list $inst [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+set channel_centres {}
+foreach lower [lrange $east_lanes 0 end-1] upper [lrange $east_lanes 1 end] {
+    lappend channel_centres [expr {([lindex $lower 2] + [lindex $upper 1]) / 2}]
+}
+proc spread_y {port_y} {
+    global channel_centres result_spread
+    set centre [lindex $channel_centres 0]
+    foreach candidate $channel_centres {
+        if {abs($port_y - $candidate) < abs($port_y - $centre)} {
+            set centre $candidate
+        }
+    }
+    expr {int($centre + ($port_y - $centre) * $result_spread)}
+}
+
 set placed 0
 set next_x [dict create]
 dict for {member port} $members {
@@ -170,7 +193,7 @@ dict for {member port} $members {
         dict set next_x $port $edge_x
     }
     set x [dict get $next_x $port]
-    $member setLocation [expr {$x - [[$member getMaster] getWidth]}] $port_y
+    $member setLocation [expr {$x - [[$member getMaster] getWidth]}] [spread_y $port_y]
     dict set next_x $port [expr {$x - $edge_step}]
     incr placed
 }

@@ -35,11 +35,26 @@ set tap_distance 25
 set track_period 0.192
 set core_margin 9.99
 set channel_limit 12.0
-set spine_min_width 124.4
+
+# The spine between the lane columns holds every top cell and takes the key
+# pins at its north end. The eight-lane top came to 5,831 um2 of cells at
+# placement; six lanes drop two key and two result pipes (400 um2), and the
+# tree, hold and slew repair added about 30% there, so we plan 7,000 um2 at
+# a density of 0.5 over the lane stack's height. The 396 key pins take every
+# second M5 track (0.096 um a pin, 38.0 um).
+set top_cell_area 7000.0
+set spine_density 0.5
+set key_pin_pitch 0.096
 set lane_halo 1.08
 set clock_band 4.32
 set row_min_width 5.0
 set pin_length 0.5
+
+# result edge slices: spread along the spine over this many channel heights
+set result_spread 5.0
+
+# buffer in front of each lane row's correction registers
+set row_buffer BUFx4_ASAP7_75t_L
 
 # placement density: at least this, and at least the rows' fill plus the margin
 set place_density 0.60
@@ -71,13 +86,25 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # (flow/lib/clock_report.tcl on the routed lane). Each early leaf of the
 # register trees gets at most delay_line_limit delay buffers in front of it.
 set lane_clock_mean_ps 182.6
+
+# Stream ports, whose registers sit on leaves no later than that mean, how
+# far from a row's register root a late leaf may be hung on it, and how late
+# other leaves may be
+set port_streams {digit_ key_ result_}
+set port_root_reach 80.0
+set late_leaf_margin_ps 20.0
 set delay_buffer BUFx2_ASAP7_75t_SL
+set delay_step_ps 15.0
 set delay_line_limit 24
 
 # Repair margins after the tree, ps. A hold margin of 20 ps took more than
 # 10,000 buffers, most of them on scan paths between neighbouring flops.
 set setup_margin 0
 set hold_margin 10
+
+# The routed database goes through the ECO stage (flow/lib/eco.tcl) for
+# the hold and slew misses that only extraction shows.
+set eco_stage 1
 
 # routing
 set min_routing_layer M2

@@ -4,11 +4,15 @@ TOP := $(BUILD)/ksw_top
 LANE_VIEWS := $(LANE)/views
 TOP_SDC ?= constraints/ksw_top.func.sdc
 
-# Runs are pinned to the last THREADS processors that this process may use.
+# Runs are pinned to the last processors that this process may use, as many
+# as they have threads.
 TOP_CPUS ?= $(shell python3 -c "import os; cpus = sorted(os.sched_getaffinity(0)); print(','.join(map(str, cpus[-$(THREADS):])))")
 PINNED = taskset -c $(TOP_CPUS)
+TOP_THREADS := 12
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_PINNED = taskset -c $(shell python3 -c "import os; cpus = sorted(os.sched_getaffinity(0)); print(','.join(map(str, cpus[-$(TOP_THREADS):])))")
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds \
+.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds \
 	top-timing top-bumps check-top-floorplan
 
 # lane views
@@ -32,7 +36,7 @@ $(LANE_VIEWS)/ksw_lane_%.lib: $(KIT)/.done $(LANE_VIEW_DB) $(call VIEW_INPUTS,LI
 	$(VIEW_ENV) VIEW=$* $(PINNED) $(OPENROAD) -log $(LANE_VIEWS)/logs/$*.log flow/views/lane_views.tcl
 
 # top stages
-TOP_ENV = QT_QPA_PLATFORM=offscreen BLOCK=ksw_top KIT=$(KIT) OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(THREADS)
+TOP_ENV = QT_QPA_PLATFORM=offscreen BLOCK=ksw_top KIT=$(KIT) OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS)
 TOP_SETUP := flow/ksw_top/setup.tcl
 
 top-synth: $(TOP)/1_synth.v
@@ -42,37 +46,42 @@ top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/6_grt.odb
 top-route: $(TOP)/6_route.odb
+top-eco: $(TOP)/6_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
 # The lanes are black boxes here, linked later to their views.
 $(TOP)/1_synth.v: $(KIT)/.done $(call signature,$(TOP)/signature/synth,flow/ksw_top/synth.tcl flow/synth/synth.tcl $(TOP_SETUP) flow/ksw_lane/setup.tcl $(RTL_FILES))
 	mkdir -p $(TOP)/logs
-	$(TOP_ENV) $(PINNED) yosys -q -c flow/ksw_top/synth.tcl -l $(TOP)/logs/1_synth.log
+	$(TOP_ENV) $(TOP_PINNED) yosys -q -c flow/ksw_top/synth.tcl -l $(TOP)/logs/1_synth.log
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEW_FILES) $(call signature,$(TOP)/signature/floorplan,$(FLOW_LIB) flow/lib/floorplan.tcl $(TOP_SETUP) flow/ksw_top/floorplan.tcl $(TOP_SDC) $(DFT_FILES))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/lib/floorplan.tcl
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/lib/floorplan.tcl
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$(FLOW_LIB) flow/lib/pdn.tcl $(TOP_SETUP) flow/ksw_top/pdn.tcl)
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/lib/pdn.tcl
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/3_pdn.log flow/lib/pdn.tcl
 
 # The top places by its own script, which moves the result ports' edge slices
 # to the east edge after global placement.
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl flow/ksw_top/result_edge.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) flow/ksw_top/clock.tcl $(TOP_SDC))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/5_cts.log flow/lib/cts.tcl
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/5_cts.log flow/lib/cts.tcl
 
 $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_SETUP) $(TOP_SDC))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_grt.log flow/lib/grt.tcl
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_grt.log flow/lib/grt.tcl
 
 $(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl $(TOP_SETUP))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
+
+# hold and slew leftovers, repaired on the routed database
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/eco,$(FLOW_LIB) flow/lib/eco.tcl $(TOP_SETUP) $(TOP_SDC))
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_eco.log flow/lib/eco.tcl
 
 # 6_final.odb comes with its DEF, netlist, SPEF and picture.
-$(TOP)/6_final.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/final,$(FLOW_LIB) flow/lib/final.tcl $(TOP_SETUP))
-	$(TOP_ENV) $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_final.log flow/lib/final.tcl
+$(TOP)/6_final.odb: $(TOP)/6_eco.odb $(call signature,$(TOP)/signature/final,$(FLOW_LIB) flow/lib/final.tcl $(TOP_SETUP))
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_final.log flow/lib/final.tcl
 
 # The lanes come in as their own GDS, the memories inside them stay black
 # boxes.
@@ -88,7 +97,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds $(call signature,$(TO
 top-timing: $(TOP)/6_final.odb
 	for mode in func shift; do \
 	    $(TOP_ENV) SDC=constraints/ksw_top.$$mode.sdc MODE=$$mode \
-	        $(PINNED) $(OPENROAD) -log $(TOP)/logs/6_timing_$$mode.log flow/lib/timing.tcl; \
+	        $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_timing_$$mode.log flow/lib/timing.tcl; \
 	done
 
 # package bumps as the sign-off configuration's feed points

@@ -2,7 +2,11 @@
 # the routed block
 
 source flow/lib/open.tcl
-read_stage 6_route
+if {[info exists eco_stage] && $eco_stage} {
+    read_stage 6_eco
+} else {
+    read_stage 6_route
+}
 global_connect
 check_placement -verbose
 
