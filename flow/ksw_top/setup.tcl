@@ -82,10 +82,10 @@ set register_buffer BUFx12_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
 # The top's registers are balanced to the lanes' mean register arrival, which
-# the lane's final clock report gives as 182.6 ps from its pin at SS
+# the lane's final clock report gives as 197.2 ps from its pin at SS
 # (flow/lib/clock_report.tcl on the routed lane). Each early leaf of the
 # register trees gets at most delay_line_limit delay buffers in front of it.
-set lane_clock_mean_ps 182.6
+set lane_clock_mean_ps 197.2
 
 # Stream ports, whose registers sit on leaves no later than that mean, how
 # far from a row's register root a late leaf may be hung on it, and how late

@@ -25,6 +25,10 @@ report_stage 6_eco_before
 # memory of the eight-lane top's incremental route (37 GB for 2.7 million
 # instances).
 remove_fillers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
@@ -70,10 +74,6 @@ foreach net [dict values $changed] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_clock_layer-$max_routing_layer
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/6_eco.congestion.rpt
 
 # A pin next to a new cell can lose its access points, and the router then
