@@ -1,18 +1,18 @@
 name,figure,value
 ksw_lane,bench_digit_tile_cycles,256
-ksw_lane,bench_tile_cycles,4122
-ksw_lane,cell_area_um2,7742.78
-ksw_lane,core_area_um2,19569
-ksw_lane,die_area_um2,19569
+ksw_lane,bench_tile_cycles,3098
+ksw_lane,cell_area_um2,7539.41
+ksw_lane,core_area_um2,18561.5
+ksw_lane,die_area_um2,18561.5
 ksw_lane,excepted_endpoints,0
 ksw_lane,exceptions,4
-ksw_lane,hold_slack_ns,0.006307
+ksw_lane,hold_slack_ns,0.008198
 ksw_lane,period_ns,1
-ksw_lane,power_mw,50.3378
-ksw_lane,setup_slack_ns,0.010733
-ksw_lane,synth_cells,53216
+ksw_lane,power_mw,50.4997
+ksw_lane,setup_slack_ns,0.004403
+ksw_lane,synth_cells,53204
 ksw_lane,timed_endpoints,23474
-ksw_lane,wire_length_um,248676
+ksw_lane,wire_length_um,272331
 ksw_top,bench_digit_tile_cycles,256
 ksw_top,bench_tile_cycles,4122
 ksw_top,cell_area_um2,7355.96
