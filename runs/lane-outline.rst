@@ -78,4 +78,15 @@ seen to fail on the eight-lane lane's final database::
    MISS  utilization 49.9% (cells and taps 7807 um2, macros 1966 um2, core 19569 um2), target 52 +-1 point when routed
    check_floorplan: 2 items missed
 
-The lane's sign-off run on this database is recorded in the run table.
+The lane's whole sign-off run on this database (``signoff run
+signoff/ksw_lane.toml --record``, both modes, every corner)::
+
+   SIGNOFF PASS ksw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns 0.004403   hold_slack_ns 0.008198   clock_skew_ns 0.0363   clock_slew_ps 38.1
+   ir_drop_pct 0.820         power_mw 50.5            utilisation_pct 51.55  router_violations 0
+
+The run inside ``make signoff`` before it had failed only its record check,
+since the figures had moved with the outline (die area, cell area, wire
+length and the bench's tile period at six lanes); ``--record`` renewed
+runs/signoff.csv. Power rests on the SRAMs' given estimates (27.8 mW of the
+50.5) and is an estimate. The layout picture is runs/img/ksw_lane_route.png.
