@@ -1,0 +1,122 @@
+# ECO repair: hold and slew leftovers repaired on the routed database with
+# its extracted parasitics, the new cells legalised among the routed ones and
+# their nets routed again
+
+source flow/lib/open.tcl
+read_stage 6_route
+read_constraints
+set_flow_parasitics
+set_flow_dont_use
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/6_route.spef
+}
+
+remove_fillers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+# repair
+# The resizer reads the extracted parasitics here, so it has no wire model
+# for the buffers that it adds (EST-0027) and sizes them by their pins.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin
+
+# New and resized cells are legalised; every other cell stays where it is.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# nets whose pins were added, resized or moved lose their wires
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+
+global_route -end_incremental -congestion_report_file $out/reports/6_eco.congestion.rpt
+
+# Filler goes back in before the wires, as in the routing stage.
+set fillers {}
+foreach flavour $layout_flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# A pin next to a new cell can lose its access points, and the router then
+# stops (DRT-1231) on a net that was not changed, such as the scan enable.
+# The nets of the pins that the router names lose their wires too, and the
+# route is tried again.
+proc route_once {} {
+    global out
+    detailed_route -output_drc $out/reports/6_eco.drc.rpt -verbose 1
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    set route_log $out/reports/6_eco.route_$round.log
+    if {![catch {tee -file $route_log route_once} message]} {
+        break
+    }
+    if {$round == 4 || ![regexp {DRT-1231} $message]} {
+        error "eco: detailed routing failed: $message"
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set stranded [dict create]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: the router names pin $pin, whose instance is not in the block"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        dict set stranded [$net getName] $net
+    }
+    puts "eco: routing round $round stopped on DRT-1231; [dict size $stranded] nets lose their wires"
+    if {![dict size $stranded]} {
+        error "eco: no pin named in the router's messages"
+    }
+    dict for {name net} $stranded {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+}
+
+write_stage 6_eco
