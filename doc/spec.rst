@@ -490,6 +490,16 @@ over everything, and M8 and M9 straps fed at the package bumps on M9. The 3%
 static drop is split 1% in the lane and 2% in the top, since their drops add.
 The SRAMs are counted at 3.0 mW per 256x64 and 2.5 mW per 128x64.
 
+Each rail has a bump every 50 um in both directions. The two rails are
+interleaved on the diagonal, so the bump columns alternate VDD and VSS every
+25 um, and the array is centred on the die: 64 VDD and 49 VSS bumps on the
+395.01 um square. Under each column of 16 um pads the M9 straps come in
+groups of three, 5 um apart. The sign-off configuration feeds each rail at
+three points on each of those straps under each of its pads
+(signoff/ksw_top.power.toml, written from the grid stage by ``make
+top-bumps``), rather than over the whole of its top straps, which would
+hide most of the drop.
+
 Clocking
 ~~~~~~~~
 

@@ -1,6 +1,6 @@
 # Tests and landing checks, included by the Makefile
 
-SIGNOFF_OUT := $(BUILD)/signoff-ci
+CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
 
 .PHONY: test test-model test-unit test-bench test-rtl test-xcheck \
         signoff-function signoff-early ci ci-function ci-flow
@@ -25,13 +25,13 @@ test-xcheck:
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/ksw_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ksw_top
-	signoff run signoff/ksw_lane.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/ksw_lane
+	signoff run signoff/ksw_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF_OUT)/ksw_top
+	signoff run signoff/ksw_lane.toml --only lock,design,bench,coverage -j 4 --out $(CI_SIGNOFF_OUT)/ksw_lane
 
 # constraints and taps before routing, on the placed lane and the top netlist
 signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v
-	signoff run signoff/ksw_lane.toml --early $(LANE)/4_place.odb --out $(SIGNOFF_OUT)/ksw_lane.early
-	signoff run signoff/ksw_top.toml --early $(BUILD)/ksw_top/1_synth.v --out $(SIGNOFF_OUT)/ksw_top.early
+	signoff run signoff/ksw_lane.toml --early $(LANE)/4_place.odb --out $(CI_SIGNOFF_OUT)/ksw_lane.early
+	signoff run signoff/ksw_top.toml --early $(BUILD)/ksw_top/1_synth.v --out $(CI_SIGNOFF_OUT)/ksw_top.early
 
 # everything a landing needs, in two chains that .ci/run starts side by side
 ci-function: test signoff-function
