@@ -182,8 +182,7 @@ against the budgets.
        specification does, and port registers sit on clock leaves no later
        than the mean.
      - The top sign-off run (hold at FF and port skew) and
-       ``make flat-timing`` on the six-lane top. Neither has been run on the
-       six-lane top yet.
+       ``make flat-timing`` on the six-lane top, both in ``make signoff``.
    * - R12
      - With two-stage reducers the correction path is 5 cycles while D_LEAD
        is derived from 7, so δ(c) would meet the accumulator word of another
@@ -206,15 +205,19 @@ against the budgets.
 Runs against the findings
 -------------------------
 
-R5: the four-state simulation passes in the landing checks, and bench
-``core_reset`` passes. R6: the scan shift simulation passes through all four
-chains of the signed-off lane's final netlist (1,410 flops each), and a copy
-with one chain cut fails as it must. On the top's final netlist, with the
-lanes' netlists inside, it passes through all 37 chains (53,173 flops). R7: the lane's global route has no overflow and its whole
-sign-off run passes, with the layout picture in runs/. R8: the routed lane is
-at 49.9% utilization, and the own floorplan check finds all 3,040 lane pin
-shapes on the top's tracks in the routed top. The top's global route has no
-overflow.
+R5: the four-state simulation passes in the landing checks and in
+``make signoff``, and bench ``core_reset`` passes. R6: the scan shift
+simulation passes through all four chains of the six-lane build's final lane
+netlist (1,410 flops each), and a copy with one chain cut fails as it must.
+On the top's final netlist, with the lanes' netlists inside, it passes
+through all 29 chains (40,379 flops). R7: the lane at its new outline has no
+global route overflow and its whole sign-off run passes, with the layout
+picture in runs/. R8: the routed lane is at 51.5% utilization, the own
+floorplan check finds all 2,280 lane pin shapes on the routed top's tracks,
+and the top's global route has no overflow. R11: in ``make signoff`` flat
+timing passes hold in both modes (+2.4 ps at FF) and the top's sign-off
+passes port skew (35.6 ps), but its hold at FF still misses by 6.5 ps on six
+digit inputs, which stands in signoff/pending.
 
 R12: ``corr_align_tb`` passes in ``make test-rtl`` on the six-lane RTL, with
 7 cycles in all six lanes and 5,632 subtract values compared. Run with its

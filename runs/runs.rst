@@ -211,3 +211,63 @@ sign-off run.
      - 0 router
      - 164,201 um2 with lanes, 66%
      - top-rebuild.rst
+   * - 20
+     - ksw_lane
+     - tree, trial on the eight-lane lane's placement with scan order by leaf
+     - 0.0
+     - 0
+     - +9.9
+     -
+     -
+     - 9,575 um2 with macros, 1,260 hold buffers
+     - lane-outline.rst
+   * - 21
+     - ksw_lane
+     - final, 166.86 x 111.24 um, first build
+     -
+     -
+     -
+     - 0
+     - 0 router
+     - 51.3%, clock spread 62.0 ps at SS
+     - lane-outline.rst
+   * - 22
+     - ksw_lane
+     - sign-off, leaf balancing
+     - +4.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 7,539 um2 cells, 51.5%, clock spread 47.2 ps
+     - lane-outline.rst
+   * - 23
+     - ksw_top
+     - global route, interim lane views, result slices spread
+     - -3.4
+     - -9
+     - +9.1
+     - 0
+     -
+     - die 395.01 um square
+     - top-six-lanes.rst
+   * - 24
+     - both
+     - make signoff, commit 46d3601
+     - +10.0 top, +4.4 flat
+     - 0
+     - -6.5 top, +2.4 flat
+     - 0
+     - 0
+     - top 395.01 um square, 6,138 um2 cells
+     - top-six-lanes.rst
+   * - 25
+     - ksw_top
+     - sign-off with --record, six-lane feed points
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-six-lanes.rst

@@ -76,7 +76,7 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(F
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
 
 # hold and slew leftovers, repaired on the routed database
-$(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/eco,$(FLOW_LIB) flow/lib/eco.tcl $(TOP_SETUP) $(TOP_SDC))
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/eco,$(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/extract.tcl $(TOP_SETUP) $(TOP_SDC))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_eco.log flow/lib/eco.tcl
 
 # 6_final.odb comes with its DEF, netlist, SPEF and picture.

@@ -26,8 +26,16 @@ report_stage 6_eco_before
 set hold_misses [sta::endpoint_violation_count min]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $hold_misses hold endpoints and $slew_misses slew pins missed"
-if {$hold_misses == 0 && $slew_misses == 0} {
+# A copy keeps its source's date, so it is dated anew: make would otherwise
+# take the stage for undone.
+proc pass_on {} {
+    global out
     file copy -force $out/6_route.odb $out/6_eco.odb
+    file mtime $out/6_eco.odb [clock seconds]
+}
+
+if {$hold_misses == 0 && $slew_misses == 0} {
+    pass_on
     exit
 }
 
@@ -36,6 +44,6 @@ if {$hold_misses == 0 && $slew_misses == 0} {
 # the misses listed above.
 if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/eco_repair.tcl >@ stdout 2>@ stderr} message]} {
     puts "eco: the repair session failed ($message); the routed database goes on unchanged"
-    file copy -force $out/6_route.odb $out/6_eco.odb
+    pass_on
 }
 

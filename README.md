@@ -3,58 +3,72 @@
 Icefish-KSW is the BGV key-switch unit of the FHE accelerator: it lifts each
 ciphertext digit into the extended RNS basis Q·P, multiplies it by the two
 key polynomials, accumulates over the digits and divides by the special prime
-P again (mod-down). The top level `ksw_top` holds eight copies of the hardened
+P again (mod-down). The top level `ksw_top` holds six copies of the hardened
 lane partition `ksw_lane`, each with two 28-bit moduli, two Montgomery
-multipliers, two 256x64 key banks and two 128x64 accumulators, 32 SRAMs in
-all. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+multipliers, two 256x64 key banks and two 128x64 accumulators, 24 SRAMs in
+all, so the modulus chain is 11 primes and P. The target is ASAP7 at 1.0 GHz
+at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed top](runs/img/ksw_top_route.png)
 
-The design is **not signed off**. The lane partition is signed off: its whole
-`signoff` run gives SIGNOFF PASS (runs/lane-route-signoff.rst, run again on
-the current RTL). The top, with the lanes as hardened blocks, was rebuilt and
-routed to GDS without router violations (runs/top-rebuild.rst). Flat timing
-across both levels meets setup, insertion delay and skew, and misses hold by
-11.0 ps at FF on the digit input ports; the lane clock pins meet their
-budget. The top's sign-off run passes every check but four: gate-level
-simulation (a lane assertion fires before the top's reset tree has reset the
-lane), slack (the same digit port hold, -19.0 ps at FF), electrical (18
-slew pins on the correction broadcast) and clocks (clock-pin slew 84 ps at TT
-on the result edge slices, limit 60). Every miss stands in signoff/pending
-with its figure.
+The design is **not signed off**. The lane partition is: its whole `signoff`
+run gives SIGNOFF PASS at its new outline of 166.86 x 111.24 um
+(runs/lane-outline.rst). The six-lane top, 395.01 um square, is routed to GDS
+without router violations (runs/top-six-lanes.rst). Flat timing across both
+levels meets setup, hold, insertion delay and skew in both modes, and every
+own check of `make signoff` passes. The top's sign-off run misses two items
+by small margins: hold at the digit input ports (-6.5 ps at FF, six
+endpoints) and slew on seven pins (at most 0.331 ns against 0.32). Both are
+what the ECO stage is for, and its repair session did not complete in this
+run (below). Every miss stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| digit tile cycles | 256 | 256 | bench `+test=workload` |
-| tile period, 15 digits | | 4,122 cycles | bench `+test=workload` |
-| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane | tests/rtl `corr_align_tb` |
-| coverage, lines / branches | 90% / 90% | 100% / 100% (4 points excluded with reasons) | `signoff --only coverage`, both levels |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | `signoff --only mutants` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane sign-off run |
-| lane setup / hold slack, extracted | 0 ps | +10.7 ps SS / +6.3 ps FF | lane sign-off run |
-| lane utilization, aspect | 52%, 1.5:1 | 49.9%, 171.34 x 114.21 um | lane sign-off run |
-| lane clock, pin to flops | 175 to 225 ps, skew 50 ps | 168.1 to 198.2 ps, skew 23.7 ps | own clock report, lane sign-off run |
-| lane static IR drop | 1% | 0.96% | lane sign-off run |
-| lane power | | 50.3 mW (SRAMs 27.8 mW at the given estimates) | lane sign-off run |
-| SLVT share | at most 28% of cells | lane 1.48%, top 5.08%, whole block 1.84% | own SLVT check, final databases |
-| setup / hold slack across both levels | 0 ps | +7.4 ps SS / -11.0 ps FF (hold missed) | own flat timing, extracted |
-| top clock to lane pins | 330 ps, matched within 20 ps | 297.3 to 309.4 ps, spread 12.1 ps | own lane pin check, final top |
-| insertion delay, skew | 595 ps, 100 ps | 512.7 ps, 67.9 ps | own flat timing, SS |
-| top static IR drop | 2% | VDD 0.69%, VSS 0.48% | top sign-off run |
-| top setup / hold slack, extracted | 0 ps | setup met in every mode and corner / -19.0 ps FF (missed) | top sign-off run |
-| top clock-pin slew at TT | 60 ps | 84.1 ps on 39 of 8,057 pins (missed) | top sign-off run |
-| scan shift, every chain | no wrong bit | top 37 chains, 53,173 flops; lane 4 chains of 1,410: pass | own scan shift simulation, final netlists |
-| channels, top shape | 12 um, square | 11.93 um, 517.05 um square | own floorplan check |
-| top routing | no overflow, no violations | 0 overflow, 0 router violations | top global and detailed route |
-| cells | about 232,000 | lane 53,216 synthesized, top 34,847 (before the read data change) | synthesis |
+| digit tile cycles | 256 | 256 | bench `+test=workload`, run 24 |
+| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 24 |
+| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 24 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off runs 22 and 24 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off runs 22 and 24 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 22 |
+| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 22 |
+| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 22, own floorplan check |
+| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 24 |
+| lane static IR drop | 1% | 0.82% | run 22 |
+| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 22 |
+| top clock to lane pins | 330 ps, matched within 20 ps | 236.9 to 240.5 ps, spread 3.6 ps | own lane pin check, run 24 |
+| insertion delay, skew | 595 ps, 100 ps | 454.5 ps, 57.8 ps | own flat timing, SS, run 24 |
+| setup / hold across both levels | 0 ps | +4.4 ps SS / +2.4 ps FF | own flat timing, extracted, run 24 |
+| top setup / hold slack, extracted | 0 ps | +10.0 ps / -6.5 ps FF (missed, 6 endpoints) | top sign-off, run 24 |
+| top slew | 0.32 ns | 0.331 ns on 7 pins at SS (missed) | top sign-off, run 24 |
+| top clock-pin slew at TT | 60 ps | 56.4 ps | top sign-off, run 24 |
+| top static IR drop | 2% (3% with the lane) | VSS 1.66%, VDD 1.50% | top sign-off on the six-lane feed points, run 25 |
+| SLVT share | at most 28% of cells | lane 2.28%, top 8.25%, whole block 2.96% | own SLVT check, run 24 |
+| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 24 |
+| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 24 |
+| top routing | no overflow, no violations | 0 overflow, 0 router violations | top global and detailed route, run 24 |
+| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 382,851 placed in all | synthesis, SLVT check |
 
-The SRAM figures rest on the memories' typical-only Liberty and are
-estimates. The synthesized size is nearly twice the requirements' estimate,
-mainly because each lane holds ten 28 x 28 bit products; eight lanes are
-kept, since six would cut the modulus chain (runs/lane-synthesis.rst).
+Run 24 is one `make signoff` on commit 46d3601 (runs/top-six-lanes.rst),
+which rebuilt the top from synthesis and judged the lane rebuilt just before
+on the same commit's lane inputs. It was not a clean checkout. Figures that
+rest on the SRAMs' typical-only Liberty are estimates.
 
-The RTL is frozen at commit d84c16f; the one change since, to the APB read
-data path, and its reason are listed in the specification (RTL freeze).
+The RTL was frozen at commit d84c16f. The changes since, with their reasons,
+are listed in the specification (RTL freeze): the APB read data path, the
+lane count (six, by the sizing rule) and the lane's checks armed after a
+reset (simulation only).
+
+## Hand-off
+
+| item | where |
+|---|---|
+| routed lane and top, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | `make views` into build/views, with LISTING.txt naming the commit |
+| kit set-up script | kit/setup_kit.sh |
+| constraints | constraints/, exceptions and their reasons in doc/integration.rst |
+| pin orders | doc/pin_order.rst, written by `make pin-order` |
+| key buffer map | doc/key_buffer.rst |
+| integration notes | doc/integration.rst |
+| specification, ports and registers | doc/spec.rst, doc/interface.rst |
 
 ## Layout of the repository
 
@@ -92,8 +106,10 @@ The test command is `make ci`, which is `make ci-function` and
 `make ci-flow`; `.ci/run` starts those two side by side. Results land in
 build/, which can be a link to a cache folder.
 
-`make signoff` takes hours. It rebuilds both levels, runs `signoff` on the
-lane and then on the top, and runs the project's own checks where `signoff`
+`make signoff` takes hours (130 minutes for run 24, whose lane was already
+built). It rebuilds both levels, the top through its ECO stage
+(flow/lib/eco.tcl), runs `signoff` on the lane beside the top's flow and on
+the top once the lane's verdict is in, and runs the project's own checks where `signoff`
 does not measure a target: flat timing across both levels in both modes at
 SS and FF with the clock insertion delay and skew (flow/check/flat_timing.tcl),
 the clock arrival at the lane pins (flow/check/lane_pins.tcl),
@@ -103,6 +119,8 @@ the withdrawn-shape check (tests/check_withdrawn.sh), the lane's clock budget
 (flow/lib/clock_report.tcl), the scan shift simulation through every chain of
 both final netlists (tests/scan), the four-state simulation (tests/xcheck) and
 the RTL tests with the correction alignment (tests/rtl). It fails unless both
-levels print SIGNOFF PASS and every own check passes. The constraints set no
+levels print SIGNOFF PASS and every own check passes, and prints its wall
+time. Layout stages run at a fixed thread count (8 for the lane, 12 for the
+top), so that a rebuild repeats the layout. The constraints set no
 clock-path slew limit, so no own clock-pin slew check is needed; `signoff`
 judges clock slew in its clocks check.
