@@ -264,10 +264,10 @@ sign-off run.
    * - 25
      - ksw_top
      - sign-off with --record, six-lane feed points
+     - +10.0
+     - 0
+     - -6.5
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 25 checks pass, IR 1.66%
      - top-six-lanes.rst

@@ -149,5 +149,10 @@ router's patches from the database in memory, after which the lane's reroute
 reported 580,000 markers, so extraction now runs in a session of its own; and
 filler goes back before the reroute, as in the routing stage.
 
-Runs 24 and 25 in the run table; the top's sign-off was run again with
-``--record`` on the new feed points to renew runs/signoff.csv (run 25).
+Runs 24 and 25 in the run table. The top's sign-off was run again with
+``--record`` on the new feed points to renew runs/signoff.csv (run 25)::
+
+   SIGNOFF FAIL ksw_top (not signed off): 25 passed; failed: gatesim, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Gate-level simulation and clocks failed there only on their pending rows,
+which were still listed while it ran and are removed since.
