@@ -142,9 +142,15 @@ second round would have stopped again; the session was stopped and the
 routed database went on unchanged. The repair session now reads the pins
 that the router names from its own log. Run again on a copy of the routed
 top beside the sign-off run, its first round named one net, the scan
-enable, and took its wires off; the second round was then killed by the
-kernel for memory (19 GB), so the stage has not yet routed a repair on the
-top. Two earlier findings on the lane shaped it: extraction drops the
+enable, and took its wires off; the second round was killed by the kernel
+for memory (19 GB). A third try, with more memory free, got through pin
+access and routed for 55 minutes, but left 768 markers after 64 iterations
+(463 metal spacing, 162 shorts, 100 end-of-line keep-outs). The repair
+session now refuses a route with markers left, so the routed database goes
+on unchanged in that case, and the stage has not yet given the top a clean
+repair. Rerouting the whole scan enable net for one pin is the likely cause;
+moving the new cell off that pin, or legalising the new cells away from
+existing pins, is the next thing to try. Two earlier findings on the lane shaped it: extraction drops the
 router's patches from the database in memory, after which the lane's reroute
 reported 580,000 markers, so extraction now runs in a session of its own; and
 filler goes back before the reroute, as in the routing stage.

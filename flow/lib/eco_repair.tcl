@@ -119,4 +119,14 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -end_incremental
 }
 
+# A repair that the router leaves with violations is not taken. On the
+# six-lane top the reroute of the scan enable net and 531 changed nets ended
+# with 768 markers after 64 iterations.
+set channel [open $out/reports/6_eco.drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers > 0} {
+    error "eco: the router left $markers violations"
+}
+
 write_stage 6_eco
