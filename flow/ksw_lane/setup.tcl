@@ -76,5 +76,8 @@ set place_density_margin 0.10
 set setup_margin 0
 set hold_margin 10
 
+# slew margin of the repair at global routing, percent
+set slew_margin 10
+
 # global routing: share of each layer's tracks held back for detailed routing
 set routing_adjustment 0.25

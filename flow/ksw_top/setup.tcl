@@ -102,6 +102,21 @@ set delay_line_limit 24
 set setup_margin 0
 set hold_margin 10
 
+# Hold margin on the stream inputs at global routing, ps, on top of the one
+# above. Global-route estimates read the wire from the west digit pins to
+# their port registers at twice its extracted delay (87.7 against 43.5 ps at
+# FF on digit_data[20]), so those paths left global routing at +31 ps and
+# missed hold by 9.6 ps once extracted. The key pins stand next to their
+# registers and lose only a few ps.
+set port_hold_inputs {digit_valid digit_data* key_valid* key_data* result_ready*}
+set port_hold_margin 40
+
+# Slew margin of the repair at global routing, percent. Extracted slews came
+# out 16 to 25% over the global-route estimates on long nets (the correction
+# unit's t_inverse[20] net of 54 loads: 288 against 334 ps at SS), so the
+# margin is 30 rather than the lane's 10.
+set slew_margin 30
+
 # The routed database goes through the ECO stage (flow/lib/eco.tcl) for
 # the hold and slew misses that only extraction shows.
 set eco_stage 1

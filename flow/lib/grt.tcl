@@ -17,12 +17,18 @@ global_route -congestion_report_file $out/reports/6_grt.congestion.rpt -allow_co
 # repair on routed wires, then the changed nets again
 # The routed result FIFO write bus came out 27 ps over the kit's 320 ps slew
 # limit at the slow corner with repair at placement only, so slew and load
-# are repaired here too, with a 10% margin for the extracted wires.
+# are repaired here too, with the block's margin for the extracted wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $setup_margin
+
+# The block may hold its stream inputs to a larger hold margin, where the
+# estimates read their wires slower than extraction does.
+if {[info exists port_hold_margin]} {
+    set_min_delay $port_hold_margin -from [get_ports $port_hold_inputs]
+}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
