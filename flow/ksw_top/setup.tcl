@@ -102,14 +102,16 @@ set delay_line_limit 24
 set setup_margin 0
 set hold_margin 10
 
-# Hold margin on the stream inputs at global routing, ps, on top of the one
-# above. Global-route estimates read the wire from the west digit pins to
-# their port registers at twice its extracted delay (87.7 against 43.5 ps at
-# FF on digit_data[20]), so those paths left global routing at +31 ps and
-# missed hold by 9.6 ps once extracted. The key pins stand next to their
-# registers and lose only a few ps.
-set port_hold_inputs {digit_valid digit_data* key_valid* key_data* result_ready*}
-set port_hold_margin 40
+# Hold margin on the inputs with long wires to their port registers, at
+# global routing, ps, on top of the one above. Global-route estimates read
+# the wire from the west digit pins to their registers at twice its extracted
+# delay (87.7 against 43.5 ps at FF on digit_data[20]), so those paths left
+# global routing at +31 ps and missed hold by 9.6 ps once extracted, 41 ps
+# worse. The key pins stand next to their registers and lost 5 ps. With the
+# key inputs in the list, the repair added 1,890 hold buffers; without them,
+# global routing added 218 cells in all, 175 of them slew buffers.
+set port_hold_inputs {digit_valid digit_data* result_ready*}
+set port_hold_margin 50
 
 # Slew margin of the repair at global routing, percent. Extracted slews came
 # out 16 to 25% over the global-route estimates on long nets (the correction
