@@ -20,8 +20,6 @@ signature = $(shell mkdir -p $(dir $(1)) && \
 
 RTL_FILES := $(wildcard rtl/*.sv)
 
-# the lane's own sources as its last synthesis listed them, else all of rtl/
-LANE_RTL := $(if $(wildcard $(LANE)/1_synth.sources),$(file < $(LANE)/1_synth.sources),$(RTL_FILES))
 DFT_FILES := $(wildcard flow/dft/*.tcl)
 FLOW_LIB := flow/lib/open.tcl
 LANE_SDC_FILES = $(sort $(SDC) $(wildcard constraints/ksw_lane.*.sdc))
@@ -55,7 +53,7 @@ lane-route: $(LANE)/6_route.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 
-$(LANE)/1_synth.v: $(KIT)/.done $(call signature,$(LANE)/signature/synth,flow/synth/synth.tcl flow/ksw_lane/setup.tcl $(LANE_RTL))
+$(LANE)/1_synth.v: $(KIT)/.done $(call signature,$(LANE)/signature/synth,flow/synth/synth.tcl flow/ksw_lane/setup.tcl $(RTL_FILES))
 	$(LANE_LOCK) $(LANE_ENV) yosys -q -c flow/synth/synth.tcl -l $(LANE)/logs/1_synth.log
 
 $(LANE)/2_floorplan.odb: $(LANE)/1_synth.v $(call signature,$(LANE)/signature/floorplan,$(FLOW_LIB) flow/lib/floorplan.tcl flow/ksw_lane/setup.tcl flow/ksw_lane/floorplan.tcl $(LANE_SDC_FILES) $(DFT_FILES))

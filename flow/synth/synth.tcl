@@ -45,19 +45,6 @@ yosys read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design
 yosys setattr -unset init
 yosys hierarchy -check -top $design
 
-# Sources that the block uses, packages included: the build reruns synthesis
-# only when one of these changes.
-set used [lsearch -all -inline $sources *_pkg.sv]
-foreach module [yosys tee -q -s result.string select -list-mod =A:src] {
-    regexp {^([^:|]+)} [rtlil::get_attr -mod -string $module src] -> file
-    if {$file ni $used} {
-        lappend used $file
-    }
-}
-set listing [open $out/1_synth.sources w]
-puts $listing [join $used "\n"]
-close $listing
-
 # Kit cells that the RTL instantiates stay as they are. Module boundaries stay
 # through mapping so that each unit can be counted, and constants still cross
 # them (-hieropt).
