@@ -90,4 +90,22 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 
 write_timing_model -library_name ${block}_$view -cell_name $block $views/${block}_$view.lib.tmp
+
+# The model gives the pins no slew limit, so the top's repair and sign-off
+# would not judge the slew that the top drives into a lane (up to 384 ps at
+# SS on a trial route). Each input gets the kit cells' limit, in the model's
+# ps.
+set file [open $views/${block}_$view.lib.tmp]
+set text [read $file]
+close $file
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "lane_views: the timing model is not in ps"
+}
+set inputs [regsub -all -line {^(\s*)direction : input;$} $text "&\n\\1max_transition : 320;" text]
+if {$inputs == 0} {
+    error "lane_views: no input pin in the timing model"
+}
+set file [open $views/${block}_$view.lib.tmp w]
+puts -nonewline $file $text
+close $file
 file rename -force $views/${block}_$view.lib.tmp $views/${block}_$view.lib
