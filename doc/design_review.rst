@@ -214,10 +214,16 @@ through all 29 chains (40,379 flops). R7: the lane at its new outline has no
 global route overflow and its whole sign-off run passes, with the layout
 picture in runs/. R8: the routed lane is at 51.5% utilization, the own
 floorplan check finds all 2,280 lane pin shapes on the routed top's tracks,
-and the top's global route has no overflow. R11: in ``make signoff`` flat
-timing passes hold in both modes (+2.4 ps at FF) and the top's sign-off
-passes port skew (35.6 ps), but its hold at FF still misses by 6.5 ps on six
-digit inputs, which stands in signoff/pending.
+and the top's global route has no overflow. R11: in run 24 the top's
+sign-off missed hold at FF by 6.5 ps on six digit inputs, although the tree
+had put their registers on the lanes' mean. The check takes the early
+derate on the reference register's clock and the late one on the port
+register's, and the global-route estimates read the long digit wires at
+twice their extracted delay, so the repair at global routing now holds the
+digit and result_ready inputs to 50 ps more margin (runs/top-closure.rst). In ``make signoff`` run
+27, from a clean checkout, the top's sign-off passes setup and hold at every
+corner in both modes (worst hold +0.6 ps at FF, the digit inputs +22.6 ps in
+the flow's own session on the same parasitics) and port skew.
 
 R12: ``corr_align_tb`` passes in ``make test-rtl`` on the six-lane RTL, with
 7 cycles in all six lanes and 5,632 subtract values compared. Run with its

@@ -10,7 +10,7 @@ must provide and what they get from the block. The ports, registers and
 transfer rules are in *Icefish-KSW: ports and registers*, and the arithmetic
 and schedule in *Icefish-KSW key-switch unit: specification*.
 
-The figures below come from the six-lane build's ``make signoff`` (run 24 in
+The figures below come from the six-lane build's ``make signoff`` (run 27 in
 the run table) and the runs beside it, each named where it is given. The
 block is not signed off yet, and its open items are listed in the README.
 
@@ -79,19 +79,19 @@ registers, not from the clock port. The NTT unit, the key fetch unit and the
 result consumer must clock their port registers at the block's mean
 ``core_clk`` register arrival, and the APB master at the mean ``apb_clk``
 arrival. The figures are the sign-off command's mean clock arrival at the
-top's own registers, from the top's sign-off in run 24.
+top's own registers, from the top's sign-off in run 27.
 
 ==================  =====================  ==============
 corner              core_clk mean arrival  apb_clk
 ==================  =====================  ==============
-SS, 0.63 V, 100 C   417.4 ps               66.3 ps
-TT, 0.70 V, 25 C    336.2 ps               50.1 ps
-FF, 0.77 V, 0 C     292.9 ps               41.6 ps
+SS, 0.63 V, 100 C   416.4 ps               66.3 ps
+TT, 0.70 V, 25 C    335.2 ps               50.1 ps
+FF, 0.77 V, 0 C     292.0 ps               41.6 ps
 ==================  =====================  ==============
 
 Over every register and memory clock pin of both levels, flat timing in the
-same run reads core_clk from 396.7 to 454.5 ps at SS (mean of the lanes'
-registers 425.9 to 429.6 ps) and from 280.3 to 323.1 ps at FF.
+same run reads core_clk from 396.3 to 453.5 ps at SS (mean of the lanes'
+registers 424.9 to 428.9 ps) and from 279.8 to 322.5 ps at FF.
 
 Ports, budgets and pin edges
 ----------------------------
@@ -158,9 +158,12 @@ from its output budgets and from our hold margin on its inputs. Within the
 100 ps skew limit the neighbour must give any such offset back from its own
 budget. On our side the port registers must sit on clock leaves no later
 than the mean. In the eight-lane top the digit port registers sat 49.8 ps
-after it at FF and missed hold by 19.0 ps. In the six-lane top the tree puts
-them on the mean, and the top's sign-off still reads -6.5 ps of hold at FF on
-six digit inputs (run 24), which the ECO stage is to repair.
+after it at FF and missed hold by 19.0 ps. On the mean an input still needs
+a hold margin of its own, because the check takes the early derate on the
+reference register's clock and the late one on the port register's (about
+29 ps at FF). The digit and result_ready inputs, whose wires are long, get
+theirs at global routing, and in run 27 the top's sign-off passes hold at
+every corner (digit inputs +22.6 ps at FF).
 
 Key format
 ----------
@@ -267,12 +270,12 @@ bumps on M9.
 =======================================  ==========================  ==============================
 figure                                   value                       run
 =======================================  ==========================  ==============================
-lane power                               50.5 mW                     run 22, lane sign-off
-SRAMs in the lane (estimate)             27.8 mW                     run 22
-lane static IR drop                      0.82% of 1%                 run 22
-block power, six lanes and the top       315.4 mW                    run 24, top sign-off
-of which the lanes                       303.0 mW                    run 24
-top static IR drop                       VSS 1.66%, VDD 1.50% of 2%  run 25, six-lane feed points
+lane power                               50.5 mW                     run 27, lane sign-off
+SRAMs in the lane (estimate)             27.8 mW                     run 27
+lane static IR drop                      0.82% of 1%                 run 27
+block power, six lanes and the top       315.5 mW                    run 27, top sign-off
+of which the lanes                       303.0 mW                    run 27
+top static IR drop                       VSS 1.66%, VDD 1.50% of 2%  run 27, top sign-off
 =======================================  ==========================  ==============================
 
 The top's sign-off counts each lane with its own run's power, so the top's
@@ -288,7 +291,10 @@ The Liberty views are timing models written from the routed database with
 the extracted parasitics and the built clock tree, so their arcs carry the
 clock insertion delay. They model the functional mode only. Shift mode is
 given by its constraint file. The SPEF is one extraction with the kit's
-rules, which serves every corner.
+rules, which serves every corner. The lane's views give each input pin the
+kit's 320 ps slew limit, so that the top's repair and sign-off judge the
+slew into a lane. The views of run 27 were written before this limit and
+carry none.
 
 ==========  ===========  ================
 corner      supply       temperature
@@ -311,7 +317,7 @@ model replaces it:
 
 * setup and hold slack on every path into or out of an SRAM, at SS and at
   FF, in both levels' runs (the lane's +4.4 ps setup and +8.2 ps hold in
-  run 22 included),
+  runs 22 and 27 included),
 * the arcs through SRAM paths in the lane's and the top's Liberty views at
   every corner,
 * the SRAMs' share of the lane's power, the lane's power and the lane's IR

@@ -271,3 +271,23 @@ sign-off run.
      - 0
      - 25 checks pass, IR 1.66%
      - top-six-lanes.rst
+   * - 26
+     - ksw_top
+     - trial route of run 24's tree stage, input hold and slew margins at global routing, 7 threads
+     - +2.7
+     - 0
+     - 0.0
+     - 0
+     - 1
+     - 1 slew pin; 12 lane pins over 320 ps, unjudged
+     - top-closure.rst
+   * - 27
+     - both
+     - make signoff on a clean checkout of b84da3b, 244 minutes
+     - +1.0 top, +1.0 flat
+     - 0
+     - +0.6 top, +0.6 flat
+     - 0
+     - 1
+     - lane SIGNOFF PASS; top 26 checks pass, 1 slew pin, 1 short
+     - top-closure.rst
