@@ -163,3 +163,27 @@ nets that run from the spine into the north lanes, which the lane views'
 new slew limit will bring into the repair at global routing. The short is a
 pin-access fault at a mirrored lane's edge and needs its own look, and the
 ECO stage must repair to the misses alone. Neither was tried in this run.
+
+ECO stage after the run
+-----------------------
+
+The repair session now works to the misses alone (no margin on slew or
+hold), sizes up by two steps the driver of a pin that the resizer leaves
+over the slew limit, and legalises new and resized cells a site away from
+their neighbours (flow/lib/eco_repair.tcl). Tried on a copy of run 27's
+routed top::
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0033] No hold violations found.
+   eco: slew driver place8674 sized up from BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+   eco: 0 cells added, 2 nets to route again
+   [ERROR DRT-1231] Pin g_key\[4\].u_key.data_chain\[79\]$_DFF_P_/SE does not have access point
+   eco: routing round 1 stopped on DRT-1231; 1 nets lose their wires
+
+So the repair itself shrank from 215 cells and 426 nets to one resized
+buffer and two nets, but the router again lost the access point of the same
+scan enable pin, which is far from the resized buffer. That points at the
+session rather than at the repair: the stage takes every filler out and
+places filler again before routing, and the new filler pattern beside that
+flop is the likely cause. Keeping the routed fillers and taking out only
+those under new or resized cells is the next try.
