@@ -59,10 +59,10 @@ Run 27 is one `make signoff` on a fresh clone of commit b84da3b with an
 empty build folder. It took 244 minutes of wall time, of which about an hour went
 to a second build of the lane, which a fault of the lane's synthesis
 signature caused (fixed since; the second build repeated the first). Its ECO
-stage was stopped by hand (runs/top-closure.rst). Figures that rest on the
+stage's repair session was stopped by hand (runs/top-closure.rst). Figures that rest on the
 SRAMs' typical-only Liberty are estimates. The commits after b84da3b change
-the lane's synthesis signature and the lane's timing views; the top has not
-been built with them.
+the lane's synthesis signature, the lane's timing views and the ECO stage's
+repair; the top has not been built with them.
 
 The RTL was frozen at commit d84c16f. The changes since, with their reasons,
 are listed in the specification (RTL freeze): the APB read data path, the
@@ -80,6 +80,11 @@ reset (simulation only).
 | key buffer map | doc/key_buffer.rst |
 | integration notes | doc/integration.rst |
 | specification, ports and registers | doc/spec.rst, doc/interface.rst |
+
+`make views` was run on run 27's final databases in the same clean checkout:
+it wrote 20 view files for the two levels, and LISTING.txt names commit
+b84da3b. `make pin-order` on the same databases wrote doc/pin_order.rst
+unchanged.
 
 ## Layout of the repository
 
