@@ -185,5 +185,9 @@ buffer and two nets, but the router again lost the access point of the same
 scan enable pin, which is far from the resized buffer. That points at the
 session rather than at the repair: the stage takes every filler out and
 places filler again before routing, and the new filler pattern beside that
-flop is the likely cause. Keeping the routed fillers and taking out only
-those under new or resized cells is the next try.
+flop is the likely cause. The second round, with the scan enable net's
+wires taken off, stood at 1,489 markers after its first pass when it was
+stopped. A try that kept the routed fillers and took out only the 12 beside
+the resized buffer was killed by the kernel for memory in its first routing
+pass, since the try before it was still running, so it gave no result.
+Keeping the routed fillers is the next thing to run.
