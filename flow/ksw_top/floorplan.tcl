@@ -88,6 +88,20 @@ foreach name $lanes {
     create_blockage -region [lmap value [list $x $y [expr {$x + $lane_width}] [expr {$y + $lane_height}]] {
         ord::dbu_to_microns $value
     }]
+
+    # No M7 wire along the lane's pin edge. A via from an M7 track just
+    # inside the edge lands its M6 pad on the lane's M6 obstruction, and the
+    # router left one such short on cfg_data[23] after 64 iterations.
+    set inside [ord::microns_to_dbu $m7_edge_inside]
+    set outside [ord::microns_to_dbu $m7_edge_outside]
+    if {$orientation eq "MY"} {
+        set edge [expr {$x + $lane_width}]
+        set strip [list [expr {$edge - $inside}] [expr {$edge + $outside}]]
+    } else {
+        set strip [list [expr {$x - $outside}] [expr {$x + $inside}]]
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+        [lindex $strip 0] $y [lindex $strip 1] [expr {$y + $lane_height}]
     incr index
 }
 

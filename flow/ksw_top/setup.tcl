@@ -50,6 +50,13 @@ set clock_band 4.32
 set row_min_width 5.0
 set pin_length 0.5
 
+# M7 kept off a strip along each lane's pin edge, um inside and outside the
+# edge: a track within 0.5 um inside carries a via whose M6 pad would touch
+# the lane's obstruction, and the first track outside must clear it by the
+# M6 spacing.
+set m7_edge_inside 0.5
+set m7_edge_outside 0.1
+
 # result edge slices: spread along the spine over this many channel heights
 set result_spread 5.0
 
@@ -122,6 +129,11 @@ set slew_margin 30
 # The routed database goes through the ECO stage (flow/lib/eco.tcl) for
 # the hold and slew misses that only extraction shows.
 set eco_stage 1
+
+# The ECO stage takes out the fillers within this many um of a new or
+# resized cell, so that the legaliser has room, and leaves the rest of the
+# routed rows as they are.
+set eco_filler_reach 2.0
 
 # routing
 set min_routing_layer M2

@@ -15,7 +15,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out/6_route.spef
 }
 
-remove_fillers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
@@ -84,6 +83,40 @@ foreach inst [$block getInsts] {
 if {[llength $moved]} {
     set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 }
+
+# Only the fillers beside new and resized cells go. With every filler taken
+# out and put back, the reroute of two changed nets on the six-lane top met
+# 1,489 markers across the die and stopped on DRT-1231 at an untouched pin.
+set reach [ord::microns_to_dbu $eco_filler_reach]
+set areas {}
+foreach name $moved {
+    set box [[$block findInst $name] getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+}
+set removed [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+        lassign $area x_low y_low x_high y_high
+        if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+            dict set removed $inst 1
+            break
+        }
+    }
+}
+set locked [lmap inst $locked {
+    if {[dict exists $removed $inst]} {
+        continue
+    }
+    set inst
+}]
+foreach inst [dict keys $removed] {
+    odb::dbInst_destroy $inst
+}
+puts "eco: [dict size $removed] fillers taken out beside [llength $moved] new or resized cells"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
