@@ -10,7 +10,7 @@ must provide and what they get from the block. The ports, registers and
 transfer rules are in *Icefish-KSW: ports and registers*, and the arithmetic
 and schedule in *Icefish-KSW key-switch unit: specification*.
 
-The figures below come from the six-lane build's ``make signoff`` (run 27 in
+The figures below come from the six-lane build's ``make signoff`` (run 28 in
 the run table) and the runs beside it, each named where it is given. The
 block is not signed off yet, and its open items are listed in the README.
 
@@ -79,14 +79,14 @@ registers, not from the clock port. The NTT unit, the key fetch unit and the
 result consumer must clock their port registers at the block's mean
 ``core_clk`` register arrival, and the APB master at the mean ``apb_clk``
 arrival. The figures are the sign-off command's mean clock arrival at the
-top's own registers, from the top's sign-off in run 27.
+top's own registers, from the top's sign-off in run 28.
 
 ==================  =====================  ==============
 corner              core_clk mean arrival  apb_clk
 ==================  =====================  ==============
-SS, 0.63 V, 100 C   416.4 ps               66.3 ps
-TT, 0.70 V, 25 C    335.2 ps               50.1 ps
-FF, 0.77 V, 0 C     292.0 ps               41.6 ps
+SS, 0.63 V, 100 C   417.5 ps               65.7 ps
+TT, 0.70 V, 25 C    335.8 ps               49.6 ps
+FF, 0.77 V, 0 C     292.4 ps               41.1 ps
 ==================  =====================  ==============
 
 Over every register and memory clock pin of both levels, flat timing in the
@@ -162,8 +162,8 @@ after it at FF and missed hold by 19.0 ps. On the mean an input still needs
 a hold margin of its own, because the check takes the early derate on the
 reference register's clock and the late one on the port register's (about
 29 ps at FF). The digit and result_ready inputs, whose wires are long, get
-theirs at global routing, and in run 27 the top's sign-off passes hold at
-every corner (digit inputs +22.6 ps at FF).
+theirs at global routing. In run 28 no port register misses hold; the
+three registers that miss by up to 1.5 ps at FF are inside the top.
 
 Key format
 ----------
@@ -270,12 +270,12 @@ bumps on M9.
 =======================================  ==========================  ==============================
 figure                                   value                       run
 =======================================  ==========================  ==============================
-lane power                               50.5 mW                     run 27, lane sign-off
-SRAMs in the lane (estimate)             27.8 mW                     run 27
-lane static IR drop                      0.82% of 1%                 run 27
-block power, six lanes and the top       315.5 mW                    run 27, top sign-off
-of which the lanes                       303.0 mW                    run 27
-top static IR drop                       VSS 1.66%, VDD 1.50% of 2%  run 27, top sign-off
+lane power                               50.5 mW                     run 28, lane sign-off
+SRAMs in the lane (estimate)             27.8 mW                     run 28
+lane static IR drop                      0.82% of 1%                 run 28
+block power, six lanes and the top       315.4 mW                    run 28, top sign-off
+of which the lanes                       303.0 mW                    run 28
+top static IR drop                       VSS 1.66%, VDD 1.50% of 2%  run 28, top sign-off
 =======================================  ==========================  ==============================
 
 The top's sign-off counts each lane with its own run's power, so the top's
@@ -293,8 +293,7 @@ clock insertion delay. They model the functional mode only. Shift mode is
 given by its constraint file. The SPEF is one extraction with the kit's
 rules, which serves every corner. The lane's views give each input pin the
 kit's 320 ps slew limit, so that the top's repair and sign-off judge the
-slew into a lane. The views of run 27 were written before this limit and
-carry none.
+slew into a lane. Run 28 is the first build of the top with these views.
 
 ==========  ===========  ================
 corner      supply       temperature

@@ -291,3 +291,13 @@ sign-off run.
      - 1
      - lane SIGNOFF PASS; top 26 checks pass, 1 slew pin, 1 short
      - top-closure.rst
+   * - 28
+     - both
+     - make signoff on a clean checkout of 913edef, 180 minutes
+     - -6.7 top, -6.7 flat
+     - -22.5
+     - -1.5 top, -1.5 flat
+     - 0
+     - 0
+     - lane SIGNOFF PASS; top 25 checks pass, setup, hold and clock-pin slew missed, flat skew 172.2 ps
+     - top-closure.rst

@@ -182,12 +182,117 @@ routed top::
 
 So the repair itself shrank from 215 cells and 426 nets to one resized
 buffer and two nets, but the router again lost the access point of the same
-scan enable pin, which is far from the resized buffer. That points at the
-session rather than at the repair: the stage takes every filler out and
-places filler again before routing, and the new filler pattern beside that
-flop is the likely cause. The second round, with the scan enable net's
-wires taken off, stood at 1,489 markers after its first pass when it was
-stopped. A try that kept the routed fillers and took out only the 12 beside
-the resized buffer was killed by the kernel for memory in its first routing
-pass, since the try before it was still running, so it gave no result.
-Keeping the routed fillers is the next thing to run.
+scan enable pin, which is far from the resized buffer.
+
+The next try kept the routed fillers and took out only those within 2 um of
+a new or resized cell (commit 913edef). With the lane views' new slew limit
+loaded, the repair found 7 slew nets at the lane pins and inserted 13
+buffers; 450 fillers went out and 420 came back. The router stopped on the
+same pin again (DRT-1231), so the fillers were not the cause. The second
+round, with that scan enable leaf net's wires taken off, started from 11,875
+markers, as many as a first route of the whole top, came down to 429 after
+four passes and stayed there for 60 more::
+
+   [INFO DRT-0199]   Number of violations = 429.
+   Metal Spacing      171    115      1      0      0      0      0
+   Short                0      0     89      3     27      4     16
+
+Most of the 429 lie between clock nets and the rails or cells on M1 and M2,
+which the route stage had left clean, so the router does not take a routed
+top as its start here. The stage was rewritten after run 28 (below).
+
+Clean build with the M7 strip (run 28)
+--------------------------------------
+
+The short of runs 26 and 27 came from one route: ``cfg_data[23]`` left its
+M4 pin at lane 2's spine edge by M5, turned west on M6 to an M7 track at x
+176.848 um, 0.19 um inside the lane, and went north on M7 over the lane. The
+M6 jog to that track lies on the lane's M6 obstruction, and the router could
+not move it in 64 iterations. The top now keeps M7 off a strip from 0.5 um
+inside to 0.1 um outside each lane's pin edge (flow/ksw_top/floorplan.tcl),
+so an M7 track that the router can use lands its via clear of the lane. A
+check of the power grid database found no M7 strap in the strips.
+
+Run 28 is one ``make signoff`` on a fresh clone of commit 913edef with an
+empty build folder, started at 03:09. Against run 27 it has the lane views'
+320 ps input slew limit, the lane synthesis signature over all of rtl/
+(the lane was built once), the M7 strip and the filler-keeping ECO stage.
+At global routing the repair found 100 slew nets (135 in run 27), lane pins
+among them, and added 184 buffers. The detailed route took 39 minutes at 12
+threads and ended with no violation. On the routed top's own extraction::
+
+   slow  setup worst slack     -6.7 ps   total negative slack      -22.5 ps
+   fast  hold  worst slack     -1.5 ps   total negative slack       -2.8 ps
+   eco: 3 hold endpoints and 0 slew pins missed
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  hold17210
+
+The ECO stage's repair added 6 hold buffers, and the legaliser found no
+room for one of them among the routed fillers, so the routed database went
+on unchanged. The top's sign-off::
+
+   SIGNOFF FAIL ksw_top (not signed off): 25 passed; failed: routing, slack, clocks, electrical
+   fail setup/func/SS: -0.006734 ns (at least 0), u_corr.u_montmul.carry_low$_DFF_P_/QN to u_corr.u_montmul.product[26]$_DFF_P_/D; 4 of 14617 endpoints miss
+   fail hold/func/FF: -0.001461 ns (at least 0), u_regs.g_modulus[6].pinv_register[23]$_DFF_P_/QN to u_regs.ack_rdata[23]$_SDFFE_PP0P_/D; 3 of 14615 endpoints miss
+   fail slew/func/TT: 67.505 ps (at most 60), u_bcast.lane_corr_data[449]$_DFF_P_/CLK; 5 of 6543 pins over
+
+Routing and electrical failed only on their pending rows: the router left no
+violation, and no pin is over the slew limit (worst 0.292 ns at SS), the
+lane pins included. Both rows are removed.
+
+The setup miss is a multiplier path of 820 ps from ``carry_low`` to the
+product register. The launch register hangs on the tree below the row 0
+tap and arrives at 466.1 ps with the late derate, the capture register on
+the row 1 tap at 391.2 ps with the early one. The two clock paths part at
+the spine's root (158.8 ps), so the common-path credit is only 20.6 ps,
+and each has a line of five or six delay buffers of its own. The hold miss
+also crosses taps: the constant register, behind a clock gate on the row 1
+tap, is clocked at 262.2 ps at FF, and the read data register on the row 0
+tap at 407.0 ps, behind two lines of 14 delay buffers in all, with 15.9 ps of
+common-path credit. The multiplier's registers span 136 um of the spine
+and cross the boundary between the two taps' regions. Run 27 passed both
+(+1.0 and +0.6 ps); its placement differs from run 28's through the lane
+views' slew limit.
+
+The repair at global routing works to no setup margin. In run 28 it left
+the multiplier at +0.0 ps, and the 415 hold buffers added after it took the
+path to -1.8 ps before extraction::
+
+   final |       1 |     256 |       24 |      0 |    13 |    +0.0% |    0.033 | ... | u_corr.u_montmul.minus_sum\[3\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 415 hold buffers.
+   slow  setup worst slack     -1.8 ps   total negative slack       -4.0 ps
+
+The own flat timing check adds the skew, 172.2 ps against 100 at SS, with
+the latest registers at 567.8 ps::
+
+   top                  6407 sinks  min  395.6  mean  419.8  max  567.8 ps
+   MISS skew 172.2 ps, limit 100.0 ps
+
+The late registers (168 above 455 ps, most of them in the multiplier and
+the read data register) sit behind two lines of delay buffers in series, for example 8 in
+front of ``clkbuf_2_0_0_clock_registers_0_net_regs`` and 6 more in front of
+the leaf buffer below it. The leaf balancing (flow/ksw_top/clock.tcl) gives
+a line to every early driver of registers in one pass, and the first of
+those buffers drives registers and other leaf buffers alike, so its line
+delays both. At the tree stage the estimate already read 496.1 to 657.8 ps
+against a mean of 510.8 (run 27: 496.2 to 537.8). The hold miss's capture
+register is one of them.
+
+The clock-pin slew miss lies on the correction registers of row 0 (y 80 to
+110 um). Their clock gate stands at y 136 um and hangs on the row 1 tap, and
+the leaf buffer of its tree that drives them stands at y 147 um, 38 to 67 um
+from them.
+
+==================================  ================  ================
+top sign-off                        run 27            run 28
+==================================  ================  ================
+setup, worst, SS                    +1.0 ps           -6.7 ps (4)
+hold, worst, FF                     +0.6 ps           -1.5 ps (3)
+slew pins over 0.32 ns at SS        1                 0
+lane input pins judged              no                yes, none over
+router violations                   1                 0
+clock-pin slew at TT                56.6 ps           67.5 ps (5)
+placed cells                        44,182            44,504
+power at the workload               315.5 mW          315.4 mW
+IR drop, VSS / VDD                  1.66 / 1.50%      1.66 / 1.50%
+==================================  ================  ================

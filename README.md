@@ -11,58 +11,59 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed top](runs/img/ksw_top_route.png)
 
-The design is **not signed off**. The lane partition is: in one `make
-signoff` from a clean checkout (run 27, commit b84da3b) its whole `signoff`
-run gives SIGNOFF PASS at its outline of 166.86 x 111.24 um, and so does a
-run with `--release` on the same build. In the same run the six-lane top, 395.01 um square,
-passes 26 checks, setup and hold among them at every corner in both modes,
-and every own check passes (runs/top-closure.rst). The top misses two items:
-slew on one pin (0.330 ns against 0.32, on a long constant net into four
-lanes) and one short that the router left on M6 where lane 2's edge meets
-the spine. Its sign-off run reports the slack check as failed only because
-the pending list still held the hold miss of run 24, which run 27 no longer
-has. Every miss stands in signoff/pending with its figure, and so does a
-weakness found after the run: the lane's timing views carried no slew limit,
-so the slew into the lanes went unjudged (the views now carry the kit's
-limit, and no top has been built with them yet). Release 1.0 waits for the
-top's sign-off.
+The design is **not signed off**. Release 1.0 (doc/release.rst) is made
+from `make signoff` run 28, one build from a clean checkout of commit
+913edef. The lane partition is signed off: its whole `signoff` run gives
+SIGNOFF PASS at its outline of 166.86 x 111.24 um, and so does a run with
+`--release` on the same build. The six-lane top, 395.01 um square, routes
+clean and passes 25 checks, DRC, LVS, IR, slew into every lane pin, port
+skew, gate-level simulation and mutants among them. It misses three
+targets: setup by 6.7 ps at SS inside the correction unit's multiplier,
+hold by 1.5 ps at FF inside the register file, and clock-pin slew at TT
+(67.5 ps against 60) on five correction registers of row 0. Its sign-off,
+with and without `--release`, gives SIGNOFF FAIL, and also fails routing
+and electrical, but only on two pending rows of run 27 that the release
+commit removes. The own flat timing check misses the same setup and hold
+paths and the clock skew (172.2 ps against 100). The skew and the hold miss
+come from the top's leaf balancing, which put two lines of delay buffers in
+series on some leaves, and the setup path runs between the register trees
+of two row taps. The run record is runs/top-closure.rst, and each miss
+stands in signoff/pending with its figure and cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| digit tile cycles | 256 | 256 | bench `+test=workload`, run 27 |
-| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 27 |
-| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 27 |
-| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 27 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 27 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 27 |
-| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 27 |
-| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 27, own floorplan check |
-| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 27 |
-| lane static IR drop | 1% | 0.82% | run 27 |
-| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 27 |
-| top sign-off | SIGNOFF PASS | 26 checks pass; routing and slew missed | run 27 |
-| top clock to lane pins | 330 ps, matched within 20 ps | 235.8 to 239.9 ps, spread 4.0 ps | own lane pin check, run 27 |
-| insertion delay, skew | 595 ps, 100 ps | 453.5 ps, 57.2 ps | own flat timing, SS, run 27 |
-| setup / hold across both levels | 0 ps | +1.0 ps SS / +0.6 ps FF | own flat timing, extracted, run 27 |
-| top setup / hold slack, extracted | 0 ps | +1.0 ps SS / +0.6 ps FF | top sign-off, run 27 |
-| top slew | 0.32 ns | 0.330 ns on 1 pin at SS (missed) | top sign-off, run 27 |
-| top routing | no violations | 1 short on M6 (missed); DRC deck clean | top sign-off, run 27 |
-| top clock-pin slew at TT, port skew | 60 ps, 100 ps | 56.6 ps, 32.6 ps | top sign-off, run 27 |
-| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 27 |
-| block power at the workload | | 315.5 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 27 |
-| SLVT share | at most 28% of cells | lane 2.28%, top 8.25%, whole block 2.97% | own SLVT check, run 27 |
-| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 27 |
-| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 27 |
-| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 383,092 placed in all | synthesis, top sign-off |
+| digit tile cycles | 256 | 256 | bench `+test=workload`, run 28 |
+| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 28 |
+| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 28 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 28 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 28 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 28 |
+| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 28 |
+| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 28, own floorplan check |
+| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 28 |
+| lane static IR drop | 1% | 0.82% | run 28 |
+| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 28 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack and clocks missed | run 28 |
+| top clock to lane pins | 330 ps, matched within 20 ps | 234.6 to 239.9 ps, spread 5.3 ps | own lane pin check, run 28 |
+| insertion delay, skew | 595 ps, 100 ps | 567.8 ps, 172.2 ps (skew missed) | own flat timing, SS, run 28 |
+| setup / hold across both levels | 0 ps | -6.7 ps SS / -1.5 ps FF (missed) | own flat timing, extracted, run 28 |
+| top setup / hold slack, extracted | 0 ps | -6.7 ps SS on 4 endpoints / -1.5 ps FF on 3 (missed) | top sign-off, run 28 |
+| top slew | 0.32 ns | 0.292 ns, lane input pins included | top sign-off, run 28 |
+| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 28 |
+| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 67.5 ps on 5 pins (missed), 27.4 ps | top sign-off, run 28 |
+| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 28 |
+| block power at the workload | | 315.4 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 28 |
+| SLVT share | at most 28% of cells | lane 2.28%, top 5.53%, whole block 2.66% | own SLVT check, run 28 |
+| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 28 |
+| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 28 |
+| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 383,414 placed in all | synthesis, own SLVT check, run 28 |
 
-Run 27 is one `make signoff` on a fresh clone of commit b84da3b with an
-empty build folder. It took 244 minutes of wall time, of which about an hour went
-to a second build of the lane, which a fault of the lane's synthesis
-signature caused (fixed since; the second build repeated the first). Its ECO
-stage's repair session was stopped by hand (runs/top-closure.rst). Figures that rest on the
-SRAMs' typical-only Liberty are estimates. The commits after b84da3b change
-the lane's synthesis signature, the lane's timing views and the ECO stage's
-repair; the top has not been built with them.
+Run 28 is one `make signoff` on a fresh clone of commit 913edef with an
+empty build folder. It took 180 minutes of wall time. Its ECO stage found
+three hold endpoints and could not legalise one of its six hold buffers
+among the routed fillers, so the routed database went on unchanged
+(runs/top-closure.rst). Figures that rest on the SRAMs' typical-only Liberty
+are estimates.
 
 The RTL was frozen at commit d84c16f. The changes since, with their reasons,
 are listed in the specification (RTL freeze): the APB read data path, the
@@ -80,11 +81,11 @@ reset (simulation only).
 | key buffer map | doc/key_buffer.rst |
 | integration notes | doc/integration.rst |
 | specification, ports and registers | doc/spec.rst, doc/interface.rst |
+| release note | doc/release.rst |
 
-`make views` was run on run 27's final databases in the same clean checkout:
-it wrote 20 view files for the two levels, and LISTING.txt names commit
-b84da3b. `make pin-order` on the same databases wrote doc/pin_order.rst
-unchanged.
+`make views` was run on run 28's final databases in the same clean checkout,
+and LISTING.txt there names commit 913edef; `make pin-order` on the same
+databases is compared with doc/pin_order.rst in doc/release.rst.
 
 ## Layout of the repository
 
@@ -122,9 +123,8 @@ The test command is `make ci`, which is `make ci-function` and
 `make ci-flow`; `.ci/run` starts those two side by side. Results land in
 build/, which can be a link to a cache folder.
 
-`make signoff` takes hours (244 minutes for run 27 from a clean checkout,
-about an hour of it a second lane build, which a fault of the lane's
-synthesis signature caused and which no longer happens). It rebuilds both levels, the top through its ECO stage
+`make signoff` takes hours (180 minutes for run 28 from a clean checkout).
+It rebuilds both levels, the top through its ECO stage
 (flow/lib/eco.tcl), runs `signoff` on the lane beside the top's flow and on
 the top once the lane's verdict is in, and runs the project's own checks where `signoff`
 does not measure a target: flat timing across both levels in both modes at
