@@ -296,3 +296,43 @@ placed cells                        44,182            44,504
 power at the workload               315.5 mW          315.4 mW
 IR drop, VSS / VDD                  1.66 / 1.50%      1.66 / 1.50%
 ==================================  ================  ================
+
+After run 28
+------------
+
+Three changes to the flow followed run 28, after release 1.0. None has been
+through a full build of the top. Each was tried from run 28's placement in
+a copy of its build folder, as far as this section says.
+
+Leaf balancing (flow/ksw_top/clock.tcl). In each pass, a leaf driver whose
+clock path runs through another leaf driver that is early in the same pass
+waits for the next pass, so lines no longer stack. From run 28's placement
+the tree stage's estimate then read 496.1 to 551.5 ps against the mean of
+510.8 ps (run 28: 496.1 to 657.8), with 11 leaves held back in the first
+pass and 769 delay buffers in all (run 28: 924).
+
+Setup margin at global routing (flow/lib/grt.tcl, flow/ksw_top/setup.tcl).
+The top repairs setup at global routing to 10 ps of margin. From run 28's
+placement with the leaf balancing change, the stage ended at +7.5 ps of
+setup and +0.6 ps of hold, against -2.5 and +0.6 ps with no margin.
+
+ECO stage (flow/lib/eco.tcl, eco_repair.tcl, eco_measure.tcl). The router
+did not take a repair on the routed top in any try, so the stage now repairs
+the hold and slew misses of the routed and extracted top in the
+global-routed database, timed on the routed wires' parasitics, routes that
+database again in full with the route stage's own script, and extracts and
+measures it. It takes the new route only if it has no more router markers
+and fewer misses in all, and passes the routed database on otherwise. On a
+copy of run 27's routed top with the lane views' slew limit, its repair
+found 13 slew pins and added 13 buffers; that route was stopped for memory
+in its second pass, beside two other routes.
+
+A fourth change was tried and dropped: every register joined the tap
+nearest the mean height of its module, so that the multiplier would sit on
+one tap. With the leaf balancing change, from run 28's placement and
+routed, the multiplier's worst path came to -0.5 ps, but the top missed
+setup by 20.3 ps at SS from ``result_ready[1]`` to the enable of its edge
+slice's clock gate, and hold by 0.8 ps at FF::
+
+   eco: 6_route misses setup at 2 endpoints, hold at 3, slew at 0 pins
+   eco: 3 cells added, 3 cells placed anew

@@ -454,13 +454,36 @@ dict for {driver pins} $leaves {
     dict set added $driver 0
 }
 
+# the clock buffers and gates above a driver, up to the port
+proc clock_ancestors {driver} {
+    global block
+    set ancestors {}
+    set inst [$block findInst $driver]
+    while {1} {
+        set input [clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $ancestors
+        }
+        set inst [driver_inst [$input getNet]]
+        if {$inst eq "NULL"} {
+            return $ancestors
+        }
+        lappend ancestors [$inst getName]
+    }
+}
+
 # Each pass adds what a leaf's step calls for, taken as delay_step_ps until
 # the pass after its first buffers measures it. Port leaves round down, so
 # that they stay no later than the mean.
+# A driver of registers can also drive other leaf drivers. A line in front
+# of it delays those too, so a leaf below an early one waits for the next
+# pass. With both lined in one pass, run 28's multiplier and read data
+# registers came out up to 150 ps late (14 delay buffers in two lines, 568
+# ps), and the top's skew was 172 ps.
 set step [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
-    set early 0
+    set counts [dict create]
     set before [dict create]
     dict for {driver pins} $leaves {
         set mean [mean_arrival $pins]
@@ -471,7 +494,22 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         } else {
             set count [expr {int(round(($lane_mean - $mean) / $leaf_step))}]
         }
-        if {$count < 1 || [dict get $added $driver] >= $delay_line_limit} {
+        if {$count >= 1 && [dict get $added $driver] < $delay_line_limit} {
+            dict set counts $driver $count
+        }
+    }
+    set early 0
+    set waiting 0
+    dict for {driver count} $counts {
+        set below_early 0
+        foreach ancestor [clock_ancestors $driver] {
+            if {[dict exists $counts $ancestor]} {
+                set below_early 1
+                break
+            }
+        }
+        if {$below_early} {
+            incr waiting
             continue
         }
         incr early
@@ -482,7 +520,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         dict set added $driver [expr {[dict get $added $driver] + $count}]
         dict set step $driver -$count
     }
-    puts [format "leaf balancing pass %d: %d of %d leaves early against %.1f ps" $pass $early [dict size $leaves] $lane_mean]
+    puts [format "leaf balancing pass %d: %d of %d leaves early against %.1f ps, %d more below an early one" \
+        $pass $early [dict size $leaves] $lane_mean $waiting]
     if {$early == 0} {
         break
     }

@@ -109,6 +109,11 @@ set delay_line_limit 24
 set setup_margin 0
 set hold_margin 10
 
+# Setup margin of the repair at global routing, ps. In run 28 that repair
+# left the correction unit's multiplier at +0.0 ps, the hold buffers after
+# it took it to -1.8 ps and extraction to -6.7 ps (run 27: -1.7 and +1.0).
+set grt_setup_margin 10
+
 # Hold margin on the inputs with long wires to their port registers, at
 # global routing, ps, on top of the one above. Global-route estimates read
 # the wire from the west digit pins to their registers at twice its extracted

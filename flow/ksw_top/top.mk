@@ -75,8 +75,9 @@ $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_
 $(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl $(TOP_SETUP))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl
 
-# hold and slew leftovers, repaired on the routed database
-$(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/eco,$(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/extract.tcl $(TOP_SETUP) $(TOP_SDC))
+# hold and slew leftovers of the routed database, repaired in the global-routed
+# one and routed again
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/eco,$(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/eco_measure.tcl flow/lib/extract.tcl flow/lib/route.tcl $(TOP_SETUP) $(TOP_SDC))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_eco.log flow/lib/eco.tcl
 
 # 6_final.odb comes with its DEF, netlist, SPEF and picture.

@@ -2,48 +2,69 @@
 # extracted parasitics, repaired by flow/lib/eco_repair.tcl
 
 source flow/lib/open.tcl
+set threads $::env(THREADS)
 
-# parasitics of the routed wires, from a session of their own
-set ::env(EXTRACT_STAGE) 6_route
-exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/extract.tcl >@ stdout 2>@ stderr
-
-read_stage 6_route
-read_constraints
-set_flow_parasitics
-set_flow_dont_use
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/6_route.spef
+# Each step runs in a session of its own, since extraction drops the
+# router's patches and a session holds one database.
+proc session {script args} {
+    global threads
+    exec env {*}$args openroad -no_init -exit -threads $threads $script >@ stdout 2>@ stderr
 }
-report_stage 6_eco_before
 
-# Only misses call for the stage: with none, the routed database goes on as
-# it is.
-set hold_misses [sta::endpoint_violation_count min]
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $hold_misses hold endpoints and $slew_misses slew pins missed"
+proc misses {stage} {
+    global out
+    session flow/lib/extract.tcl EXTRACT_STAGE=$stage
+    session flow/lib/eco_measure.tcl MEASURE_STAGE=$stage
+    set channel [open $out/reports/$stage.misses]
+    set counts [read $channel]
+    close $channel
+    return $counts
+}
+
+proc markers {stage} {
+    global out
+    set channel [open $out/reports/$stage.drc.rpt]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
 # A copy keeps its source's date, so it is dated anew: make would otherwise
 # take the stage for undone.
-proc pass_on {} {
+proc take {stage} {
     global out
-    file copy -force $out/6_route.odb $out/6_eco.odb
+    file copy -force $out/$stage.odb $out/6_eco.odb
     file mtime $out/6_eco.odb [clock seconds]
 }
 
-if {$hold_misses == 0 && $slew_misses == 0} {
-    pass_on
+# Only hold and slew misses call for the stage: with none, the routed
+# database goes on as it is.
+lassign [misses 6_route] setup_before hold_before slew_before
+if {$hold_before == 0 && $slew_before == 0} {
+    take 6_route
     exit
 }
 
-# The repair and its routing run in a session of their own. Where that
-# session fails, the routed database goes on unchanged and sign-off judges
-# the misses listed above.
-if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/lib/eco_repair.tcl >@ stdout 2>@ stderr} message]} {
-    puts "eco: the repair session failed ($message); the routed database goes on unchanged"
-    pass_on
+# The repaired database is routed again in full and extracted. It is taken
+# only if its route has no more markers and it misses fewer items in all;
+# otherwise the routed database goes on and sign-off judges the misses above.
+if {[catch {
+    session flow/lib/eco_repair.tcl
+    session flow/lib/route.tcl ROUTE_FROM=6_eco_grt ROUTE_TO=6_eco_route
+    lassign [misses 6_eco_route] setup_after hold_after slew_after
+} message]} {
+    puts "eco: the repair failed ($message); the routed database goes on unchanged"
+    take 6_route
+    exit
 }
-
+set before [expr {$setup_before + $hold_before + $slew_before}]
+set after [expr {$setup_after + $hold_after + $slew_after}]
+set route_markers [markers 6_route]
+set eco_markers [markers 6_eco_route]
+if {$eco_markers > $route_markers || $after >= $before} {
+    puts "eco: the repaired route has $eco_markers markers and $after misses against $route_markers and $before; the routed database goes on unchanged"
+    take 6_route
+} else {
+    puts "eco: the repaired route has $eco_markers markers and $after misses against $route_markers and $before, and is taken"
+    take 6_eco_route
+}

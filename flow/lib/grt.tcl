@@ -22,7 +22,12 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 10
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin $setup_margin
+# A block may repair setup here to a margin of its own. The hold repair
+# below takes some setup back, and extraction moves it again.
+if {![info exists grt_setup_margin]} {
+    set grt_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $grt_setup_margin
 
 # The block may hold its stream inputs to a larger hold margin, where the
 # estimates read their wires slower than extraction does.
