@@ -28,7 +28,10 @@ paths and the clock skew (172.2 ps against 100). The skew and the hold miss
 come from the top's leaf balancing, which put two lines of delay buffers in
 series on some leaves, and the setup path runs between the register trees
 of two row taps. The run record is runs/top-closure.rst, and each miss
-stands in signoff/pending with its figure and cause.
+stands in signoff/pending with its figure and cause. The commits after the
+release change the top's leaf balancing, its setup margin at global routing
+and the ECO stage; they were tried from run 28's placement, and no build
+from a clean checkout has used them yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
