@@ -314,7 +314,20 @@ pass and 769 delay buffers in all (run 28: 924).
 Setup margin at global routing (flow/lib/grt.tcl, flow/ksw_top/setup.tcl).
 The top repairs setup at global routing to 10 ps of margin. From run 28's
 placement with the leaf balancing change, the stage ended at +7.5 ps of
-setup and +0.6 ps of hold, against -2.5 and +0.6 ps with no margin.
+setup and +0.6 ps of hold, against -2.5 and +0.6 ps with no margin. That
+database, routed (no violation after the last pass) and extracted, read::
+
+   slow  setup worst slack     11.0 ps   total negative slack        0.0 ps
+   fast  hold  worst slack     -2.8 ps   total negative slack       -8.4 ps
+   eco: 6_route misses setup at 0 endpoints, hold at 4, slew at 0 pins
+   eco: 4 cells added, 4 cells placed anew
+
+so the multiplier's setup miss of run 28 (-6.7 ps) turned into +11.0 ps.
+The four hold endpoints are ``u_digit.count[0]``, ``u_seq.cmd_digit[29]``
+and two registers of the edge slice of lane 1's result stream. The ECO
+stage then began its full route with the four hold buffers, which had not
+ended when this record was written, and the clock-pin slew and the flat
+skew of this layout were not measured.
 
 ECO stage (flow/lib/eco.tcl, eco_repair.tcl, eco_measure.tcl). The router
 did not take a repair on the routed top in any try, so the stage now repairs
