@@ -301,3 +301,23 @@ sign-off run.
      - 0
      - lane SIGNOFF PASS; top 25 checks pass, setup, hold and clock-pin slew missed, flat skew 172.2 ps
      - top-closure.rst
+   * - 29
+     - ksw_top
+     - trial from run 28's placement to route: registers joined to taps by module, leaf balancing change (dropped)
+     - -20.3
+     - -20.8
+     - -0.8
+     - 0
+     - 0
+     - setup miss from result_ready[1] to its edge slice's clock gate
+     - top-closure.rst
+   * - 30
+     - ksw_top
+     - trial from run 28's placement to route: leaf balancing change, 10 ps setup margin at global routing
+     - +11.0
+     - 0
+     - -2.8
+     - 0
+     - 0
+     - 4 hold endpoints for the ECO stage, no slew pin
+     - top-closure.rst
