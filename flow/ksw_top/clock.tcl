@@ -253,6 +253,56 @@ foreach name $trunk_nets {
     set_dont_touch [get_nets $name]
 }
 
+# Leaf drivers beside their registers
+# The builder stands some leaf buffers at a branch point of its tree rather
+# than among their registers. In run 28 the row 0 correction registers hung
+# on a buffer 38 to 67 um away and read 67.5 ps of clock slew at TT (limit
+# 60). A leaf buffer further than leaf_offset from the median of its
+# registers' clock pins is moved there, ahead of the balancing below, so that
+# its delay line stands there too. The legaliser after this script gives it
+# a site.
+set leaf_reach [ord::microns_to_dbu $leaf_offset]
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set xs {}
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    lassign [$inst getLocation] x0 y0
+    set master [$inst getMaster]
+    set x0 [expr {$x0 + [$master getWidth] / 2}]
+    set y0 [expr {$y0 + [$master getHeight] / 2}]
+    if {abs($x - $x0) + abs($y - $y0) <= $leaf_reach} {
+        continue
+    }
+    puts [format "leaf %s moved %.1f um to its %d registers" [$inst getName] \
+        [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]] [llength $xs]]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr leaf_moves
+}
+puts "leaf drivers moved to their registers: $leaf_moves"
+
 # Leaf balancing
 # The builder balances each listed net on its own, so the registers behind a
 # clock gate come a gate and a tree later than those on the row's own tree

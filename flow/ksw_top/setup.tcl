@@ -104,6 +104,9 @@ set delay_buffer BUFx2_ASAP7_75t_SL
 set delay_step_ps 15.0
 set delay_line_limit 24
 
+# how far, in um, a leaf buffer may stand from the median of its registers
+set leaf_offset 10.0
+
 # Repair margins after the tree, ps. A hold margin of 20 ps took more than
 # 10,000 buffers, most of them on scan paths between neighbouring flops.
 set setup_margin 0
@@ -134,11 +137,6 @@ set slew_margin 30
 # The routed database goes through the ECO stage (flow/lib/eco.tcl) for
 # the hold and slew misses that only extraction shows.
 set eco_stage 1
-
-# The ECO stage takes out the fillers within this many um of a new or
-# resized cell, so that the legaliser has room, and leaves the rest of the
-# routed rows as they are.
-set eco_filler_reach 2.0
 
 # routing
 set min_routing_layer M2
