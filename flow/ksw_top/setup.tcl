@@ -138,6 +138,13 @@ set slew_margin 30
 # the hold and slew misses that only extraction shows.
 set eco_stage 1
 
+# Hold margin of the ECO repair, ps. The stage routes the top again in full,
+# and the new route moves hold slacks by a few ps. In run 31 the repair
+# mended the 7 missing endpoints, and the new route took 3 others from +0.6
+# to +0.8 ps down to -0.6 to -0.3 ps. Of the 3,023 endpoints under 20 ps in
+# both routes, the largest loss was 3.9 ps and the spread 0.7 ps.
+set eco_hold_margin 5
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7

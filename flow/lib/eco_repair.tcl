@@ -34,10 +34,12 @@ foreach inst [$block getInsts] {
 # repair
 # The resizer reads the extracted parasitics here, so it has no wire model
 # for the buffers that it adds (EST-0027) and sizes them by their pins.
-# It works to the misses alone: with the flow's margins, one slew pin on the
-# six-lane top brought 215 new cells and 426 nets to route again.
+# Slew and capacitance are repaired to the misses alone: with the flow's
+# margins, one slew pin on the six-lane top brought 215 new cells and 426
+# nets to route again. Hold gets the block's ECO margin, since the new route
+# moves every hold slack a little.
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # The resizer leaves a slew miss whose fix needs a new wire, such as a BUFx2
 # driving a long net into four lanes. The driver of each pin still over the
