@@ -226,7 +226,9 @@ corner in both modes (worst hold +0.6 ps at FF, the digit inputs +22.6 ps in
 the flow's own session on the same parasitics) and port skew. In run 28,
 the next clean build, no port register misses hold and port skew passes
 (27.4 ps at SS against 50), while three registers inside the top miss hold
-by up to 1.5 ps at FF (signoff/pending).
+by up to 1.5 ps at FF. In run 31 no port register misses hold either, port
+skew passes (34.2 ps), and three scan inputs inside the top miss hold by up
+to 0.6 ps at FF (signoff/pending).
 
 R12: ``corr_align_tb`` passes in ``make test-rtl`` on the six-lane RTL, with
 7 cycles in all six lanes and 5,632 subtract values compared. Run with its

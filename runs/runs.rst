@@ -321,3 +321,13 @@ sign-off run.
      - 0
      - 4 hold endpoints for the ECO stage, no slew pin
      - top-closure.rst
+   * - 31
+     - both
+     - make signoff on a clean checkout of 008593b, 216 minutes
+     - +4.0 top, +4.0 flat
+     - 0
+     - -0.6 top, -0.6 flat
+     - 0
+     - 0
+     - lane SIGNOFF PASS; top 28 checks pass, hold missed on 3 scan inputs after the ECO stage's second route
+     - top-closure.rst

@@ -349,3 +349,116 @@ slice's clock gate, and hold by 0.8 ps at FF::
 
    eco: 6_route misses setup at 2 endpoints, hold at 3, slew at 0 pins
    eco: 3 cells added, 3 cells placed anew
+
+Clean build with the clock changes (run 31)
+-------------------------------------------
+
+Run 28's clock-pin slew miss had one cause: the tree builder stood the leaf
+buffer of nine row 0 correction registers at a branch point of its tree,
+57 um from the median of their clock pins. Across run 28's top, 2 of 232
+leaf buffers stood more than 20 um from their registers. The top's clock
+script (flow/ksw_top/clock.tcl) now moves a leaf buffer that stands more
+than 10 um from the median of its registers there, ahead of the leaf
+balancing, so that its delay line is placed beside it too. The tree stage
+legalises it with everything else. From run 28's placement this moved 10
+leaf buffers, and the tree estimate stayed at 496.1 to 551.5 ps. The same
+commit takes the top's two pending rows of run 28 out, since a row under
+which nothing fails fails its check.
+
+Run 31 is one ``make signoff`` on a fresh clone of commit 008593b with an
+empty build folder, started at 08:51. It took 216 minutes of wall time. The
+lane came out as in run 28, figure for figure, and passes. The top's
+placement is run 28's, byte for byte, and the tree stage logged::
+
+   leaf clkbuf_3_4__f_u_bcast.g_row_0_.corr_clk moved 56.6 um to its 9 registers
+   leaf drivers moved to their registers: 10
+   leaf balancing pass 1: 301 of 573 leaves early against 510.8 ps, 11 more below an early one
+   top registers on core_clk: 573 leaves, 767 delay buffers, 496.1 to 551.5 ps against the lanes' mean 510.8 ps
+
+Global routing ended at +8.6 ps of setup and +0.9 ps of hold. The detailed
+route took 31 minutes and left no violation. On the routed top's own
+extraction, the ECO stage found hold misses only::
+
+   slow  setup worst slack      5.9 ps   total negative slack        0.0 ps
+   fast  hold  worst slack     -4.5 ps   total negative slack      -15.3 ps
+   eco: 6_route misses setup at 0 endpoints, hold at 7, slew at 0 pins
+   eco: 7 cells added, 7 cells placed anew
+   eco: 6_eco_route misses setup at 0 endpoints, hold at 3, slew at 0 pins
+   eco: the repaired route has 0 markers and 3 misses against 0 and 7, and is taken
+
+This is the first ECO stage of the new kind to run to its end: the repair in
+the global-routed database and the full route after it took 37 minutes, the
+new route is clean, and the seven endpoints of the first route, scan inputs
+of the sequencer's digit command and of the digit count, pass by 4.9 ps and
+more. Three other endpoints now miss by up to 0.6 ps. The top's sign-off::
+
+   SIGNOFF FAIL ksw_top (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+   fail hold/func/FF: -0.000603 ns (at least 0), u_bcast.lane_cmd_digit[31]$_DFF_P_/QN to u_seq.lead_coef[3]$_SDFFE_PP0P_/SI; 3 of 14615 endpoints miss, by 0.001369 ns in all
+   fail hold/shift/FF: -0.000603 ns (at least 0), u_bcast.lane_cmd_digit[31]$_DFF_P_/QN to u_seq.lead_coef[3]$_SDFFE_PP0P_/SI; 3 of 14641 endpoints miss, by 0.001369 ns in all
+
+Clocks pass: the worst clock-pin slew at TT is 50.3 ps, on a multiplier
+register, and the row 0 correction registers are under 33 ps. Own checks:
+10 of 11 pass. Flat timing misses the same three hold endpoints at FF and
+passes setup (+4.0 ps at SS) and the clock limits, with skew 69.6 ps and the
+latest register at 461.5 ps::
+
+   top                  6407 sinks  min  391.9  mean  411.4  max  461.5 ps
+   skew 69.6 ps over 40283 register and memory clock pins
+
+The three misses are scan inputs too, on scan hops from the broadcast's
+command and correction registers into the sequencer and the digit input.
+The repair worked to no margin, so it left them alone at +0.6 to +0.8 ps,
+and the second route moved every hold slack a little. The hold slacks at FF
+of the endpoints under 20 ps in both routes, from the flow's own sessions on
+each route's extraction:
+
+=========================================  ==============  ==============
+FF hold, flow session                      first route     ECO route
+=========================================  ==============  ==============
+endpoints under 0 ps                       7               3
+endpoints under 5 ps                       41              31
+``u_seq.lead_coef[3]`` scan input          +0.60 ps        -0.60 ps
+``u_seq.lead_delay[10]`` scan input        +0.62 ps        -0.49 ps
+``u_digit.port_valid`` scan input          +0.76 ps        -0.27 ps
+change over 3,023 endpoints, spread                        0.7 ps
+largest loss                                               3.9 ps
+=========================================  ==============  ==============
+
+So the ECO repair now works to 5 ps of hold margin (eco_hold_margin in
+flow/ksw_top/setup.tcl), more than the largest loss that the new route
+brought. Slew and capacitance stay repaired to the misses alone.
+
+==================================  ================  ================
+top sign-off                        run 28            run 31
+==================================  ================  ================
+setup, worst, SS                    -6.7 ps (4)       +4.0 ps
+hold, worst, FF                     -1.5 ps (3)       -0.6 ps (3)
+clock-pin slew at TT                67.5 ps (5)       50.3 ps
+port skew at SS                     27.4 ps           34.2 ps
+flat skew, latest register, SS      172.2, 567.8 ps   69.6, 461.5 ps
+slew, worst, SS                     0.292 ns          0.269 ns
+router violations                   0                 0
+placed cells                        44,504            43,708
+SLVT share of the top               5.53%             6.69%
+power at the workload               315.4 mW          315.2 mW
+IR drop, VSS / VDD                  1.66 / 1.50%      1.66 / 1.50%
+checks passed                       25                28
+==================================  ================  ================
+
+ECO hold margin (trial 32)
+--------------------------
+
+Trial 32 runs the ECO stage with the 5 ps hold margin (commit 7c28467) on
+run 31's routed top, in a copy of its build folder. Every stage before the
+ECO stage reads the same files as in run 31, so a build from a clean
+checkout of that commit reaches the same routed top. The stage::
+
+   eco: 6_route misses setup at 0 endpoints, hold at 7, slew at 0 pins
+   eco: 41 cells added, 41 cells placed anew
+   slow  setup worst slack      5.2 ps   total negative slack        0.0 ps
+   fast  hold  worst slack      3.1 ps   total negative slack        0.0 ps
+   eco: 6_eco_route misses setup at 0 endpoints, hold at 0, slew at 0 pins
+   eco: the repaired route has 0 markers and 0 misses against 0 and 7, and is taken
+
+The repair added 41 hold buffers, and the full route after it ended with no
+violation. The whole stage took 47 minutes (run 31: 37).

@@ -11,62 +11,60 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed top](runs/img/ksw_top_route.png)
 
-The design is **not signed off**. Release 1.0 (doc/release.rst) is made
-from `make signoff` run 28, one build from a clean checkout of commit
-913edef. The lane partition is signed off: its whole `signoff` run gives
-SIGNOFF PASS at its outline of 166.86 x 111.24 um, and so does a run with
-`--release` on the same build. The six-lane top, 395.01 um square, routes
-clean and passes 25 checks, DRC, LVS, IR, slew into every lane pin, port
-skew, gate-level simulation and mutants among them. It misses three
-targets: setup by 6.7 ps at SS inside the correction unit's multiplier,
-hold by 1.5 ps at FF inside the register file, and clock-pin slew at TT
-(67.5 ps against 60) on five correction registers of row 0. Its sign-off,
-with and without `--release`, gives SIGNOFF FAIL, and also fails routing
-and electrical, but only on two pending rows of run 27 that the release
-commit removes. The own flat timing check misses the same setup and hold
-paths and the clock skew (172.2 ps against 100). The skew and the hold miss
-come from the top's leaf balancing, which put two lines of delay buffers in
-series on some leaves, and the setup path runs between the register trees
-of two row taps. The run record is runs/top-closure.rst, and each miss
-stands in signoff/pending with its figure and cause. The commits after the
-release change the top's leaf balancing, its setup margin at global routing
-and the ECO stage; they were tried from run 28's placement, and no build
-from a clean checkout has used them yet.
+The design is **not signed off**. The latest build from a clean checkout
+is `make signoff` run 31 (commit 008593b). The lane partition is signed
+off: its whole `signoff` run gives SIGNOFF PASS at its outline of 166.86 x
+111.24 um, and so does a run with `--release` on the same build. The
+six-lane top, 395.01 um square, passes 28 of its checks, setup, clocks,
+DRC, LVS, IR, slew into every lane pin, port skew, gate-level simulation
+and mutants among them, and misses one target: hold at FF by 0.6 ps on
+three scan inputs inside the top. Its sign-off gives SIGNOFF FAIL on slack
+alone, and the own flat timing check misses the same three endpoints while
+passing setup, insertion delay and skew; every other own check passes. The
+three endpoints passed by 0.6 to 0.8 ps on the first route, and the ECO
+stage's second full route, which mended seven other hold misses, moved
+them below zero. The ECO repair now keeps 5 ps of hold margin. From run
+31's routed top, that stage routed clean with no hold, setup or slew miss
+in the flow's own measurement (trial 32), but the change has not been
+through a build from a clean checkout. The run record is
+runs/top-closure.rst, and each miss stands in signoff/pending with its
+figure and cause. Release 1.0 (doc/release.rst) was made from run 28 and
+is still the release; run 31 has not been released.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| digit tile cycles | 256 | 256 | bench `+test=workload`, run 28 |
-| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 28 |
-| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 28 |
-| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 28 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 28 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 28 |
-| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 28 |
-| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 28, own floorplan check |
-| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 28 |
-| lane static IR drop | 1% | 0.82% | run 28 |
-| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 28 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack and clocks missed | run 28 |
-| top clock to lane pins | 330 ps, matched within 20 ps | 234.6 to 239.9 ps, spread 5.3 ps | own lane pin check, run 28 |
-| insertion delay, skew | 595 ps, 100 ps | 567.8 ps, 172.2 ps (skew missed) | own flat timing, SS, run 28 |
-| setup / hold across both levels | 0 ps | -6.7 ps SS / -1.5 ps FF (missed) | own flat timing, extracted, run 28 |
-| top setup / hold slack, extracted | 0 ps | -6.7 ps SS on 4 endpoints / -1.5 ps FF on 3 (missed) | top sign-off, run 28 |
-| top slew | 0.32 ns | 0.292 ns, lane input pins included | top sign-off, run 28 |
-| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 28 |
-| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 67.5 ps on 5 pins (missed), 27.4 ps | top sign-off, run 28 |
-| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 28 |
-| block power at the workload | | 315.4 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 28 |
-| SLVT share | at most 28% of cells | lane 2.28%, top 5.53%, whole block 2.66% | own SLVT check, run 28 |
-| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 28 |
-| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 28 |
-| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 383,414 placed in all | synthesis, own SLVT check, run 28 |
+| digit tile cycles | 256 | 256 | bench `+test=workload`, run 31 |
+| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 31 |
+| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 31 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 31 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 31 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 31 |
+| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 31 |
+| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 31, own floorplan check |
+| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 31 |
+| lane static IR drop | 1% | 0.82% | run 31 |
+| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 31 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack missed (hold) | run 31 |
+| top clock to lane pins | 330 ps, matched within 20 ps | 231.2 to 235.7 ps, spread 4.5 ps | own lane pin check, run 31 |
+| insertion delay, skew | 595 ps, 100 ps | 461.5 ps, 69.6 ps | own flat timing, SS, run 31 |
+| setup / hold across both levels | 0 ps | +4.0 ps SS / -0.6 ps FF on 3 endpoints (missed) | own flat timing, extracted, run 31 |
+| top setup / hold slack, extracted | 0 ps | +4.0 ps SS / -0.6 ps FF on 3 endpoints (missed) | top sign-off, run 31 |
+| top slew | 0.32 ns | 0.269 ns, lane input pins included | top sign-off, run 31 |
+| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 31 |
+| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 50.3 ps, 34.2 ps | top sign-off, run 31 |
+| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 31 |
+| block power at the workload | | 315.2 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 31 |
+| SLVT share | at most 28% of cells | lane 2.28%, top 6.69%, whole block 2.78% | own SLVT check, run 31 |
+| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 31 |
+| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 31 |
+| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 382,618 placed in all | synthesis, own SLVT check, run 31 |
 
-Run 28 is one `make signoff` on a fresh clone of commit 913edef with an
-empty build folder. It took 180 minutes of wall time. Its ECO stage found
-three hold endpoints and could not legalise one of its six hold buffers
-among the routed fillers, so the routed database went on unchanged
-(runs/top-closure.rst). Figures that rest on the SRAMs' typical-only Liberty
-are estimates.
+Run 31 is one `make signoff` on a fresh clone of commit 008593b with an
+empty build folder. It took 216 minutes of wall time. Its ECO stage found
+seven hold endpoints on the routed top, repaired them in the global-routed
+database and routed the top again in 37 minutes, clean, and took that route
+with three misses left (runs/top-closure.rst). Figures that rest on the
+SRAMs' typical-only Liberty are estimates.
 
 The RTL was frozen at commit d84c16f. The changes since, with their reasons,
 are listed in the specification (RTL freeze): the APB read data path, the
@@ -86,9 +84,10 @@ reset (simulation only).
 | specification, ports and registers | doc/spec.rst, doc/interface.rst |
 | release note | doc/release.rst |
 
-`make views` was run on run 28's final databases in the same clean checkout,
-and LISTING.txt there names commit 913edef; `make pin-order` on the same
-databases is compared with doc/pin_order.rst in doc/release.rst.
+For release 1.0, `make views` was run on run 28's final databases in the
+same clean checkout, and LISTING.txt there names commit 913edef; `make
+pin-order` on the same databases is compared with doc/pin_order.rst in
+doc/release.rst.
 
 ## Layout of the repository
 
@@ -126,7 +125,7 @@ The test command is `make ci`, which is `make ci-function` and
 `make ci-flow`; `.ci/run` starts those two side by side. Results land in
 build/, which can be a link to a cache folder.
 
-`make signoff` takes hours (180 minutes for run 28 from a clean checkout).
+`make signoff` takes hours (216 minutes for run 31 from a clean checkout).
 It rebuilds both levels, the top through its ECO stage
 (flow/lib/eco.tcl), runs `signoff` on the lane beside the top's flow and on
 the top once the lane's verdict is in, and runs the project's own checks where `signoff`
