@@ -331,3 +331,13 @@ sign-off run.
      - 0
      - lane SIGNOFF PASS; top 28 checks pass, hold missed on 3 scan inputs after the ECO stage's second route
      - top-closure.rst
+   * - 32
+     - ksw_top
+     - trial from run 31's routed top: ECO stage with 5 ps hold margin, final stage, sign-off
+     - +5.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - top SIGNOFF PASS, 29 checks; flat timing passes; not a clean build
+     - top-closure.rst

@@ -462,3 +462,33 @@ checkout of that commit reaches the same routed top. The stage::
 
 The repair added 41 hold buffers, and the full route after it ended with no
 violation. The whole stage took 47 minutes (run 31: 37).
+
+The final stage and the GDS were then made from that database by the flow's
+own scripts, and ``signoff run`` on the top, with the lane of run 31 and the
+pending list of commit 008593b, which has no row for the top's slack::
+
+   PASS  slack        36 of 36 items passed, 394 s
+   PASS  clocks       16 of 16 items passed, 605 s
+   SIGNOFF PASS ksw_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The own flat timing check passes in both modes at SS and FF (setup +4.4 ps
+at SS, hold +3.1 ps at FF, skew 69.2 ps), and so do the lane pin check
+(230.7 to 234.9 ps), the SLVT share (top 6.69%, block 2.78%) and the top
+floorplan check. The top's scan shift simulation was not run on this
+netlist. This is a trial in a copied build folder, not a build from a clean
+checkout, so the top stays listed in signoff/pending until such a build
+gives the same verdict.
+
+==================================  ================  ================
+top sign-off                        run 31            trial 32
+==================================  ================  ================
+ECO hold buffers                    7                 41
+setup, worst, SS                    +4.0 ps           +5.2 ps
+hold, worst, FF                     -0.6 ps (3)       +3.1 ps
+clock-pin slew at TT                50.3 ps           48.6 ps
+port skew at SS                     34.2 ps           34.9 ps
+slew, worst, SS                     0.269 ns          0.266 ns
+placed cells                        43,708            43,742
+power at the workload               315.2 mW          315.2 mW
+verdict                             FAIL (slack)      PASS, 29 checks
+==================================  ================  ================

@@ -23,10 +23,12 @@ alone, and the own flat timing check misses the same three endpoints while
 passing setup, insertion delay and skew; every other own check passes. The
 three endpoints passed by 0.6 to 0.8 ps on the first route, and the ECO
 stage's second full route, which mended seven other hold misses, moved
-them below zero. The ECO repair now keeps 5 ps of hold margin. From run
-31's routed top, that stage routed clean with no hold, setup or slew miss
-in the flow's own measurement (trial 32), but the change has not been
-through a build from a clean checkout. The run record is
+them below zero. The ECO repair now keeps 5 ps of hold margin (commit
+7c28467). From run 31's routed top, in a copied build folder, that stage
+routed clean, and the top's sign-off then gave SIGNOFF PASS with 29 checks
+(hold +3.1 ps at FF, setup +5.2 ps at SS) and the own flat timing check
+passed (trial 32). The change has not been through a build from a clean
+checkout, so the top is not signed off. The run record is
 runs/top-closure.rst, and each miss stands in signoff/pending with its
 figure and cause. Release 1.0 (doc/release.rst) was made from run 28 and
 is still the release; run 31 has not been released.
