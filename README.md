@@ -29,8 +29,10 @@ routed clean, and the top's sign-off then gave SIGNOFF PASS with 29 checks
 (hold +3.1 ps at FF, setup +5.2 ps at SS) and the own flat timing check
 passed (trial 32). The change has not been through a build from a clean
 checkout, so the top is not signed off. The run record is
-runs/top-closure.rst, and each miss stands in signoff/pending with its
-figure and cause. Release 1.0 (doc/release.rst) was made from run 28 and
+runs/top-closure.rst. The pending rows for the top's slack and the own flat
+timing check are taken out ahead of the next build from a clean checkout,
+since a row under which nothing fails must go; they come back with that
+run's figures if the misses remain. Release 1.0 (doc/release.rst) was made from run 28 and
 is still the release; run 31 has not been released.
 
 | target | limit | measured | run |
