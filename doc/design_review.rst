@@ -228,7 +228,10 @@ the next clean build, no port register misses hold and port skew passes
 (27.4 ps at SS against 50), while three registers inside the top miss hold
 by up to 1.5 ps at FF. In run 31 no port register misses hold either, port
 skew passes (34.2 ps), and three scan inputs inside the top miss hold by up
-to 0.6 ps at FF (signoff/pending).
+to 0.6 ps at FF. In run 33, whose ECO stage repairs hold with 5 ps of
+margin, the top's sign-off passes hold at every corner in both modes
+(worst +3.1 ps at FF, a scan input inside the top) and port skew (34.9 ps
+at SS), and the own flat timing check passes in both modes at SS and FF.
 
 R12: ``corr_align_tb`` passes in ``make test-rtl`` on the six-lane RTL, with
 7 cycles in all six lanes and 5,632 subtract values compared. Run with its

@@ -10,9 +10,9 @@ must provide and what they get from the block. The ports, registers and
 transfer rules are in *Icefish-KSW: ports and registers*, and the arithmetic
 and schedule in *Icefish-KSW key-switch unit: specification*.
 
-The figures below come from the six-lane build's ``make signoff`` (run 28 in
-the run table) and the runs beside it, each named where it is given. The
-block is not signed off yet, and its open items are listed in the README.
+The figures below come from the six-lane build's ``make signoff`` (run 33 in
+the run table) and the runs beside it, each named where it is given. Both
+levels give SIGNOFF PASS in that run.
 
 The block and its views
 -----------------------
@@ -79,19 +79,19 @@ registers, not from the clock port. The NTT unit, the key fetch unit and the
 result consumer must clock their port registers at the block's mean
 ``core_clk`` register arrival, and the APB master at the mean ``apb_clk``
 arrival. The figures are the sign-off command's mean clock arrival at the
-top's own registers, from the top's sign-off in run 28.
+top's own registers, from the top's sign-off in run 33.
 
 ==================  =====================  ==============
 corner              core_clk mean arrival  apb_clk
 ==================  =====================  ==============
-SS, 0.63 V, 100 C   417.5 ps               65.7 ps
-TT, 0.70 V, 25 C    335.8 ps               49.6 ps
-FF, 0.77 V, 0 C     292.4 ps               41.1 ps
+SS, 0.63 V, 100 C   408.3 ps               65.6 ps
+TT, 0.70 V, 25 C    328.2 ps               49.5 ps
+FF, 0.77 V, 0 C     285.6 ps               41.0 ps
 ==================  =====================  ==============
 
 Over every register and memory clock pin of both levels, flat timing in the
-same run reads core_clk from 396.3 to 453.5 ps at SS (mean of the lanes'
-registers 424.9 to 428.9 ps) and from 279.8 to 322.5 ps at FF.
+same run reads core_clk from 391.1 to 460.3 ps at SS (mean of the lanes'
+registers 419.7 to 423.9 ps) and from 274.4 to 324.3 ps at FF.
 
 Ports, budgets and pin edges
 ----------------------------
@@ -162,8 +162,8 @@ after it at FF and missed hold by 19.0 ps. On the mean an input still needs
 a hold margin of its own, because the check takes the early derate on the
 reference register's clock and the late one on the port register's (about
 29 ps at FF). The digit and result_ready inputs, whose wires are long, get
-theirs at global routing. In run 28 no port register misses hold; the
-three registers that miss by up to 1.5 ps at FF are inside the top.
+theirs at global routing. In run 33 no register misses hold, and the
+worst hold slack at FF (+3.1 ps) is a scan input inside the top.
 
 Key format
 ----------
@@ -270,12 +270,12 @@ bumps on M9.
 =======================================  ==========================  ==============================
 figure                                   value                       run
 =======================================  ==========================  ==============================
-lane power                               50.5 mW                     run 28, lane sign-off
-SRAMs in the lane (estimate)             27.8 mW                     run 28
-lane static IR drop                      0.82% of 1%                 run 28
-block power, six lanes and the top       315.4 mW                    run 28, top sign-off
-of which the lanes                       303.0 mW                    run 28
-top static IR drop                       VSS 1.66%, VDD 1.50% of 2%  run 28, top sign-off
+lane power                               50.5 mW                     run 33, lane sign-off
+SRAMs in the lane (estimate)             27.8 mW                     run 33
+lane static IR drop                      0.82% of 1%                 run 33
+block power, six lanes and the top       315.2 mW                    run 33, top sign-off
+of which the lanes                       303.0 mW                    run 33
+top static IR drop                       VSS 1.66%, VDD 1.50% of 2%  run 33, top sign-off
 =======================================  ==========================  ==============================
 
 The top's sign-off counts each lane with its own run's power, so the top's

@@ -341,3 +341,13 @@ sign-off run.
      - 0
      - top SIGNOFF PASS, 29 checks; flat timing passes; not a clean build
      - top-closure.rst
+   * - 33
+     - both
+     - make signoff on a clean checkout of fa8f19f, 178 minutes
+     - +5.2 top, +4.4 flat
+     - 0
+     - +3.1 top, +3.1 flat
+     - 0
+     - 0
+     - top 395.01 um square, 6,145 um2 cells; SIGNOFF PASS at both levels, own checks 11 of 11
+     - top-closure.rst

@@ -492,3 +492,62 @@ placed cells                        43,708            43,742
 power at the workload               315.2 mW          315.2 mW
 verdict                             FAIL (slack)      PASS, 29 checks
 ==================================  ================  ================
+
+Clean build with the ECO hold margin (run 33)
+---------------------------------------------
+
+Run 33 is one ``make signoff`` on a fresh clone of commit fa8f19f with an
+empty build folder and an empty HOME. It took 178 minutes of wall time.
+Commit fa8f19f differs from run 31's commit in the ECO hold margin and in
+documents and pending rows only. The lane's logs match run 31's line for
+line, and the top's placement database is byte-identical to run 31's, as
+are the tree and global-route logs. The routed top therefore misses hold at
+the same seven scan inputs, and the ECO stage then behaves as in trial 32::
+
+   fast  hold  worst slack     -4.5 ps   total negative slack      -15.3 ps
+   eco: 6_route misses setup at 0 endpoints, hold at 7, slew at 0 pins
+   eco: 41 cells added, 41 cells placed anew
+   slow  setup worst slack      5.2 ps   total negative slack        0.0 ps
+   fast  hold  worst slack      3.1 ps   total negative slack        0.0 ps
+   eco: 6_eco_route misses setup at 0 endpoints, hold at 0, slew at 0 pins
+   eco: the repaired route has 0 markers and 0 misses against 0 and 7, and is taken
+
+The stage took 33 minutes from the routed database to the final one. The
+sign-off runs end::
+
+   PASS  slack        36 of 36 items passed, 462 s
+   PASS  drc          3 of 3 items passed, 2639 s
+   SIGNOFF PASS ksw_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ksw_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+All eleven own checks pass. Flat timing reads setup +4.4 ps at SS and hold
++3.1 ps at FF in both modes, the latest register at 460.3 ps and a skew of
+69.2 ps over 40,283 register and memory clock pins. The lane pins read
+230.7 to 234.9 ps, and the scan shift simulation passes through all 29
+chains (40,379 flops) of the top's final netlist and the lane's 4 chains.
+The top's figures equal trial 32's, so the table there stands for run 33
+too. The worst hold endpoint is now a scan input of a result edge slice
+(``skid_data[18]``, +3.1 ps at FF), and the worst setup path is still the
+correction unit's multiplier (``carry_low`` to ``product[26]``, +5.2 ps).
+
+=================================  =================  =================
+make signoff                       run 31             run 33
+=================================  =================  =================
+commit                             008593b            fa8f19f
+wall time                          216 min            178 min
+lane sign-off                      PASS, 28 checks    PASS, 28 checks
+top sign-off                       FAIL (slack)       PASS, 29 checks
+top hold, worst, FF                -0.6 ps (3)        +3.1 ps
+top setup, worst, SS               +4.0 ps            +5.2 ps
+flat timing, setup / hold          +4.0 / -0.6 ps     +4.4 / +3.1 ps
+flat skew / latest register        69.6 / 461.5 ps    69.2 / 460.3 ps
+own checks                         10 of 11           11 of 11
+=================================  =================  =================
+
+``signoff run --release`` on the same build gives SIGNOFF PASS at both
+levels too (28 and 29 checks), and the top's recorded figures in
+runs/signoff.csv were renewed from that build with ``--only
+placement,routing,power,slack --record``.
+
+Run 33 took 38 minutes less than run 31 with the same stages and thread
+counts. The cause of that difference was not looked into.

@@ -11,64 +11,53 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed top](runs/img/ksw_top_route.png)
 
-The design is **not signed off**. The latest build from a clean checkout
-is `make signoff` run 31 (commit 008593b). The lane partition is signed
-off: its whole `signoff` run gives SIGNOFF PASS at its outline of 166.86 x
-111.24 um, and so does a run with `--release` on the same build. The
-six-lane top, 395.01 um square, passes 28 of its checks, setup, clocks,
-DRC, LVS, IR, slew into every lane pin, port skew, gate-level simulation
-and mutants among them, and misses one target: hold at FF by 0.6 ps on
-three scan inputs inside the top. Its sign-off gives SIGNOFF FAIL on slack
-alone, and the own flat timing check misses the same three endpoints while
-passing setup, insertion delay and skew; every other own check passes. The
-three endpoints passed by 0.6 to 0.8 ps on the first route, and the ECO
-stage's second full route, which mended seven other hold misses, moved
-them below zero. The ECO repair now keeps 5 ps of hold margin (commit
-7c28467). From run 31's routed top, in a copied build folder, that stage
-routed clean, and the top's sign-off then gave SIGNOFF PASS with 29 checks
-(hold +3.1 ps at FF, setup +5.2 ps at SS) and the own flat timing check
-passed (trial 32). The change has not been through a build from a clean
-checkout, so the top is not signed off. The run record is
-runs/top-closure.rst. The pending rows for the top's slack and the own flat
-timing check are taken out ahead of the next build from a clean checkout,
-since a row under which nothing fails must go; they come back with that
-run's figures if the misses remain. Release 1.0 (doc/release.rst) was made from run 28 and
-is still the release; run 31 has not been released.
+The design is **signed off**. `make signoff` run 33, one build of commit
+fa8f19f from a fresh clone with an empty build folder, gives SIGNOFF PASS
+at both levels: the lane partition with 28 checks at its outline of 166.86
+x 111.24 um, and the six-lane top, 395.01 um square, with 29 checks. All
+eleven of the project's own checks pass, flat timing across both levels
+among them. `signoff run --release` on the same build also gives SIGNOFF
+PASS at both levels. Release 1.1 (doc/release.rst) is made from run 33, and
+the run record is runs/top-closure.rst. The pending list keeps four rows of
+the project's own, none of them a miss of a sign-off check: the planned
+cell counts of both levels, about twice the requirements' estimates, and
+two surviving mutants of the top, each with its reason.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| digit tile cycles | 256 | 256 | bench `+test=workload`, run 31 |
-| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 31 |
-| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 31 |
-| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 31 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 31 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 31 |
-| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 31 |
-| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 31, own floorplan check |
-| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 31 |
-| lane static IR drop | 1% | 0.82% | run 31 |
-| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 31 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack missed (hold) | run 31 |
-| top clock to lane pins | 330 ps, matched within 20 ps | 231.2 to 235.7 ps, spread 4.5 ps | own lane pin check, run 31 |
-| insertion delay, skew | 595 ps, 100 ps | 461.5 ps, 69.6 ps | own flat timing, SS, run 31 |
-| setup / hold across both levels | 0 ps | +4.0 ps SS / -0.6 ps FF on 3 endpoints (missed) | own flat timing, extracted, run 31 |
-| top setup / hold slack, extracted | 0 ps | +4.0 ps SS / -0.6 ps FF on 3 endpoints (missed) | top sign-off, run 31 |
-| top slew | 0.32 ns | 0.269 ns, lane input pins included | top sign-off, run 31 |
-| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 31 |
-| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 50.3 ps, 34.2 ps | top sign-off, run 31 |
-| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 31 |
-| block power at the workload | | 315.2 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 31 |
-| SLVT share | at most 28% of cells | lane 2.28%, top 6.69%, whole block 2.78% | own SLVT check, run 31 |
-| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 31 |
-| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 31 |
-| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 382,618 placed in all | synthesis, own SLVT check, run 31 |
+| digit tile cycles | 256 | 256 | bench `+test=workload`, run 33 |
+| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 33 |
+| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 33 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 33 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 33 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 33 |
+| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 33 |
+| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 33, own floorplan check |
+| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 33 |
+| lane static IR drop | 1% | 0.82% | run 33 |
+| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 33 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | run 33 |
+| top clock to lane pins | 330 ps, matched within 20 ps | 230.7 to 234.9 ps, spread 4.2 ps | own lane pin check, run 33 |
+| insertion delay, skew | 595 ps, 100 ps | 460.3 ps, 69.2 ps | own flat timing, SS, run 33 |
+| setup / hold across both levels | 0 ps | +4.4 ps SS / +3.1 ps FF | own flat timing, extracted, run 33 |
+| top setup / hold slack, extracted | 0 ps | +5.2 ps SS / +3.1 ps FF | top sign-off, run 33 |
+| top slew | 0.32 ns | 0.266 ns, lane input pins included | top sign-off, run 33 |
+| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 33 |
+| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 48.6 ps, 34.9 ps | top sign-off, run 33 |
+| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 33 |
+| block power at the workload | | 315.2 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 33 |
+| SLVT share | at most 28% of cells | lane 2.28%, top 6.69%, whole block 2.78% | own SLVT check, run 33 |
+| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 33 |
+| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 33 |
+| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 382,652 placed in all | synthesis, own SLVT check, run 33 |
 
-Run 31 is one `make signoff` on a fresh clone of commit 008593b with an
-empty build folder. It took 216 minutes of wall time. Its ECO stage found
-seven hold endpoints on the routed top, repaired them in the global-routed
-database and routed the top again in 37 minutes, clean, and took that route
-with three misses left (runs/top-closure.rst). Figures that rest on the
-SRAMs' typical-only Liberty are estimates.
+Run 33 is one `make signoff` on a fresh clone of commit fa8f19f with an
+empty build folder. It took 178 minutes of wall time. Its ECO stage found
+seven hold endpoints on the routed top, repaired them with 5 ps of margin in
+the global-routed database (41 hold buffers), routed the top again clean
+and took that route with no miss left (runs/top-closure.rst). The cell
+counts against the requirements' estimates are explained in signoff/pending.
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The RTL was frozen at commit d84c16f. The changes since, with their reasons,
 are listed in the specification (RTL freeze): the APB read data path, the
@@ -88,10 +77,10 @@ reset (simulation only).
 | specification, ports and registers | doc/spec.rst, doc/interface.rst |
 | release note | doc/release.rst |
 
-For release 1.0, `make views` was run on run 28's final databases in the
-same clean checkout, and LISTING.txt there names commit 913edef; `make
-pin-order` on the same databases is compared with doc/pin_order.rst in
-doc/release.rst.
+For release 1.1, `make views` was run on run 33's final databases in the
+same clean checkout, and LISTING.txt there names commit fa8f19f; `make
+pin-order` on the same databases wrote doc/pin_order.rst unchanged
+(doc/release.rst).
 
 ## Layout of the repository
 
@@ -129,7 +118,7 @@ The test command is `make ci`, which is `make ci-function` and
 `make ci-flow`; `.ci/run` starts those two side by side. Results land in
 build/, which can be a link to a cache folder.
 
-`make signoff` takes hours (216 minutes for run 31 from a clean checkout).
+`make signoff` takes hours (178 minutes for run 33 from a clean checkout).
 It rebuilds both levels, the top through its ECO stage
 (flow/lib/eco.tcl), runs `signoff` on the lane beside the top's flow and on
 the top once the lane's verdict is in, and runs the project's own checks where `signoff`
