@@ -174,9 +174,9 @@ against the budgets.
        clock arrival at the registers. The hold side remains: a port
        register on a leaf later than that mean loses the difference from its
        hold slack. The digit port registers of the eight-lane top sit on
-       such a leaf and miss hold at FF by 19.0 ps in its sign-off run (run
-       record "Top rebuild: lane pin buffers, leaf balancing, scan inputs,
-       APB read data").
+       such a leaf and miss hold at FF by 19.0 ps in the sign-off run on
+       run 19's top (run record "Top rebuild: lane pin buffers, leaf
+       balancing, scan inputs, APB read data").
      - serious as written
      - The plan states the reference of the port budgets, as the
        specification does, and port registers sit on clock leaves no later
@@ -206,17 +206,17 @@ Runs against the findings
 -------------------------
 
 R5: the four-state simulation passes in the landing checks and in
-``make signoff``, and bench ``core_reset`` passes. R6: the scan shift
-simulation passes through all four chains of the six-lane build's final lane
-netlist (1,410 flops each), and a copy with one chain cut fails as it must.
-On the top's final netlist, with the lanes' netlists inside, it passes
-through all 29 chains (40,379 flops). R7: the lane at its new outline has no
-global route overflow and its whole sign-off run passes, with the layout
-picture in runs/. R8: the routed lane is at 51.5% utilization, the own
-floorplan check finds all 2,280 lane pin shapes on the routed top's tracks,
-and the top's global route has no overflow. R11: in run 24 the top's
-sign-off missed hold at FF by 6.5 ps on six digit inputs, although the tree
-had put their registers on the lanes' mean. The check takes the early
+``make signoff``, and bench ``core_reset`` passes. R6: in run 33 the scan
+shift simulation passes through all four chains of the final lane netlist
+(1,410 flops each), and a copy with one chain cut fails as it must. On the
+top's final netlist, with the lanes' netlists inside, it passes through all
+29 chains (40,379 flops). R7: in run 33 the lane at its new outline has no
+global route overflow and its whole sign-off run passes, and the layout
+pictures are in runs/img. R8: in run 33 the routed lane is at 51.5%
+utilization, the own floorplan check finds all 2,280 lane pin shapes on the
+routed top's tracks, and the top's global route has no overflow. R11: in
+run 24 the top's sign-off missed hold at FF by 6.5 ps on six digit inputs,
+although the tree had put their registers on the lanes' mean. The check takes the early
 derate on the reference register's clock and the late one on the port
 register's, and the global-route estimates read the long digit wires at
 twice their extracted delay, so the repair at global routing now holds the

@@ -157,9 +157,9 @@ and from its hold margin on our outputs, and one clocked earlier loses it
 from its output budgets and from our hold margin on its inputs. Within the
 100 ps skew limit the neighbour must give any such offset back from its own
 budget. On our side the port registers must sit on clock leaves no later
-than the mean. In the eight-lane top the digit port registers sat 49.8 ps
-after it at FF and missed hold by 19.0 ps. On the mean an input still needs
-a hold margin of its own, because the check takes the early derate on the
+than the mean. In the eight-lane top of run 19 the digit port registers sat
+49.8 ps after it at FF and missed hold by 19.0 ps. On the mean an input
+still needs a hold margin of its own, because the check takes the early derate on the
 reference register's clock and the late one on the port register's (about
 29 ps at FF). The digit and result_ready inputs, whose wires are long, get
 theirs at global routing. In run 33 no register misses hold, and the
@@ -316,7 +316,7 @@ model replaces it:
 
 * setup and hold slack on every path into or out of an SRAM, at SS and at
   FF, in both levels' runs (the lane's +4.4 ps setup and +8.2 ps hold in
-  runs 22 and 27 included),
+  run 33 included),
 * the arcs through SRAM paths in the lane's and the top's Liberty views at
   every corner,
 * the SRAMs' share of the lane's power, the lane's power and the lane's IR

@@ -535,9 +535,9 @@ the mean.
 On the mean, an input port still needs a hold margin of its own. Its check
 takes the early derate on the reference register's clock path and the late
 one on the port register's, with no common-path credit between them, so at
-FF about a tenth of the 293 ps mean latency is lost before the wire from the
-pin counts. The key pins stand at their registers and get hold buffers in the
-normal repair. The digit and result_ready pins reach their registers over
+FF about a tenth of the mean latency (285.6 ps in run 33) is lost before the
+wire from the pin counts. The key pins stand at their registers and get hold
+buffers in the normal repair. The digit and result_ready pins reach their registers over
 long wires, which the global-route estimates read at up to twice their
 extracted delay, so the repair at global routing holds those inputs to 50 ps
 more than the other paths (runs/top-closure.rst).
