@@ -552,9 +552,11 @@ pin edges. The scan chains, stitched by location at placement, are then
 ordered by clock leaf: each chain keeps its flops and its ports but takes
 them leaf by leaf, in the order in which the placement walk first reached each
 leaf. A scan pair across two leaves sees their skew on a path of one wire, so
-the order decides most of the hold repair. It cut the leaf changes along the
-chains from 3,798 to 527 and the hold buffers at the tree stage from 3,723 to
-1,267.
+the order decides most of the hold repair. In run 33 it cut the leaf changes
+along the chains from 3,798 to 527. The hold buffers at the tree stage fell
+from 3,723 in the eight-lane lane (run 9) to 1,267 in the first build at the
+new outline (run 21). The leaf balancing that followed makes them 1,464 (run
+33).
 
 Top trunk
 ^^^^^^^^^
