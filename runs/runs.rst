@@ -351,3 +351,26 @@ sign-off run.
      - 0
      - top 395.01 um square, 6,145 um2 cells; SIGNOFF PASS at both levels, own checks 11 of 11
      - top-closure.rst
+
+Layout pictures
+---------------
+
+The pictures in runs/img are drawn by the stages' own ``save_image`` command
+(flow/lib/place.tcl, flow/ksw_top/place.tcl and flow/lib/final.tcl), without
+the power grid, and scaled down to 900 or 1,000 pixels wide.
+
+======================  ===========================================  ===
+picture                 layout                                       run
+======================  ===========================================  ===
+ksw_lane_place.png      lane, placed, 166.86 x 111.24 um             34
+ksw_lane_route.png      lane, routed, 166.86 x 111.24 um             22
+ksw_top_place.png       six-lane top, placed, 395.01 um square       34
+ksw_top_route.png       six-lane top, routed, 395.01 um square       33
+======================  ===========================================  ===
+
+The two placement pictures had shown an earlier lane outline and the
+eight-lane top (517.05 um square). They were drawn again from run 34's
+placement databases with the placement stages' command, which gave the
+stages' own pictures byte for byte, and scaled with ImageMagick (``convert
+-resize 900x``). Run 34's routed lane, drawn the same way, shows the layout
+of ksw_lane_route.png.
