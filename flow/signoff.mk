@@ -38,17 +38,18 @@ HANDOFF_VIEWS ?= $(BUILD)/views
 views:
 	$(MAKE) levels
 	$(MAKE) top-views
+	$(MAKE) views-sdc
 	$(MAKE) views-copy
 	$(MAKE) views-listing
 
-# GDS, LEF, Liberty at three corners, netlist, SPEF and both modes'
-# constraints, whose mode files source the common file beside them
+# GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of
+# each mode and corner that views-sdc wrote (flow/views/handoff.mk)
 handoff = mkdir -p $(HANDOFF_VIEWS)/$(1) && \
     cp $(2)/6_final.gds $(HANDOFF_VIEWS)/$(1)/$(1).gds && \
     cp $(2)/6_final.v $(HANDOFF_VIEWS)/$(1)/$(1).v && \
     cp $(2)/6_final.spef $(HANDOFF_VIEWS)/$(1)/$(1).spef && \
     cp $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_FF.lib $(3)/$(1)_TT.lib $(HANDOFF_VIEWS)/$(1)/ && \
-    cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).common.sdc $(HANDOFF_VIEWS)/$(1)/
+    cp $(call sdc_files,$(1),$(3)) $(HANDOFF_VIEWS)/$(1)/
 
 views-copy:
 	rm -rf $(HANDOFF_VIEWS)/ksw_lane $(HANDOFF_VIEWS)/ksw_top

@@ -68,7 +68,7 @@ reset (simulation only).
 
 | item | where |
 |---|---|
-| routed lane and top, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | `make views` into build/views, with LISTING.txt naming the commit |
+| routed lane and top, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and corner | `make views` into build/views, with LISTING.txt naming the commit |
 | kit set-up script | kit/setup_kit.sh |
 | constraints | constraints/, exceptions and their reasons in doc/integration.rst |
 | pin orders | doc/pin_order.rst, written by `make pin-order` |
