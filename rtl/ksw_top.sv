@@ -2,8 +2,14 @@
 // sequencer, the digit buffer, the correction unit, the command and
 // correction broadcast, the key and result pipes and the APB register file.
 // Every port is registered at the top's edge except clocks, resets and test.
+// With KSW_TOP8 defined, the same source is the eight-lane derivative.
+`ifdef KSW_TOP8
+module ksw_top8 #(
+  parameter int NUM_LANES = 8,
+`else
 module ksw_top #(
   parameter int NUM_LANES = 6,
+`endif
   parameter int SCAN_CHAINS = 4 * NUM_LANES + 5
 ) (
   input  logic                      core_clk,
