@@ -71,22 +71,26 @@ vt-share:
 # whatever the others gave, and the summary fails the run. A failed build
 # stops the run instead, since the checks would then judge the databases of
 # an earlier build.
+# With TOP_BLOCK=ksw_top8 (make signoff-ksw_top8) the run takes the
+# eight-lane derivative as its top, and its own checks log to own-ksw_top8.
+# The lane's report stays in the same folder, where the top's levels check
+# reads it.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN := $(SIGNOFF_OUT)/own
+OWN := $(SIGNOFF_OUT)/$(if $(filter ksw_top,$(TOP_BLOCK)),own,own-$(TOP_BLOCK))
 
 # jobs of the lane's run beside the top's twelve threads, and of the top's run
 LANE_SIGNOFF_JOBS ?= 3
 SIGNOFF_JOBS ?= 7
 
 # Items in the order of the summary
-SIGNOFF_LEVELS := signoff-ksw_lane signoff-ksw_top
+SIGNOFF_LEVELS := signoff-ksw_lane signoff-$(TOP_BLOCK)
 SIGNOFF_OWN := flat-timing lane-pins vt-share lane-floorplan top-floorplan withdrawn lane-clock \
     scan-shift-lane scan-shift-top four-state rtl-tests
 SIGNOFF_ITEMS := $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_LANE_SIDE := signoff-ksw_lane lane-floorplan lane-clock scan-shift-lane four-state rtl-tests
-SIGNOFF_TOP_IN_TURN := signoff-ksw_top flat-timing lane-pins vt-share top-floorplan withdrawn
+SIGNOFF_TOP_IN_TURN := signoff-$(TOP_BLOCK) flat-timing lane-pins vt-share top-floorplan withdrawn
 
-.PHONY: signoff signoff-lane-side signoff-top-side signoff-top-in-turn signoff-summary \
+.PHONY: signoff signoff-ksw_top8 signoff-lane-side signoff-top-side signoff-top-in-turn signoff-summary \
     $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
 signoff:
@@ -98,6 +102,9 @@ signoff:
 	$(MAKE) lane-views
 	$(MAKE) -j 2 signoff-lane-side signoff-top-side
 	$(MAKE) signoff-summary
+
+signoff-ksw_top8:
+	$(MAKE) signoff TOP_BLOCK=ksw_top8
 
 signoff-lane-side:
 	-$(MAKE) -j 1 $(addprefix signoff-item-,$(SIGNOFF_LANE_SIDE))
@@ -126,14 +133,14 @@ signed_off = grep -E '^SIGNOFF [A-Z]+' $(OWN)/$(1).log | tail -n 1 | grep -Eq '^
 signoff-item-signoff-ksw_lane:
 	@$(call signoff_item,signoff-ksw_lane,signoff run signoff/ksw_lane.toml -j $(LANE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ksw_lane; $(call signed_off,signoff-ksw_lane))
 
-signoff-item-signoff-ksw_top:
-	@$(call signoff_item,signoff-ksw_top,signoff run signoff/ksw_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ksw_top; $(call signed_off,signoff-ksw_top))
+signoff-item-signoff-$(TOP_BLOCK):
+	@$(call signoff_item,signoff-$(TOP_BLOCK),signoff run signoff/$(TOP_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_BLOCK); $(call signed_off,signoff-$(TOP_BLOCK)))
 
 signoff-item-flat-timing:
-	@$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing)
+	@$(call signoff_item,flat-timing,$(SUBMAKE) flat-timing FLAT_TOP=$(TOP_BLOCK))
 
 signoff-item-lane-pins:
-	@$(call signoff_item,lane-pins,$(SUBMAKE) lane-pins)
+	@$(call signoff_item,lane-pins,$(SUBMAKE) lane-pins PINS_BLOCK=$(TOP_BLOCK))
 
 signoff-item-vt-share:
 	@$(call signoff_item,vt-share,$(SUBMAKE) vt-share VT_LANE_DB=$(LANE)/6_final.odb VT_TOP_DB=$(TOP)/6_final.odb)
@@ -155,7 +162,7 @@ signoff-item-lane-clock:
 MEMORY_MODELS := $(foreach macro,$(LANE_MACROS),rtl/models/$(macro).v)
 SCAN_SHIFT_LANE = tclsh tests/scan/scan_shift.tcl -top ksw_lane -netlist $(LANE)/6_final.v \
     -models '$(MEMORY_MODELS)' -out $(OWN)/scan_shift_lane -self_test 1
-SCAN_SHIFT_TOP = tclsh tests/scan/scan_shift.tcl -top ksw_top -netlist '$(TOP)/6_final.v $(LANE)/6_final.v' \
+SCAN_SHIFT_TOP = tclsh tests/scan/scan_shift.tcl -top $(TOP_BLOCK) -netlist '$(TOP)/6_final.v $(LANE)/6_final.v' \
     -models '$(MEMORY_MODELS)' -out $(OWN)/scan_shift_top
 
 signoff-item-scan-shift-lane:
@@ -164,11 +171,14 @@ signoff-item-scan-shift-lane:
 signoff-item-scan-shift-top:
 	@$(call signoff_item,scan-shift-top,$(SCAN_SHIFT_TOP))
 
+# The derivative's four-state simulation and RTL tests run at eight lanes.
+TOP_TESTS := $(if $(filter ksw_top8,$(TOP_BLOCK)),8)
+
 signoff-item-four-state:
-	@$(call signoff_item,four-state,$(SUBMAKE) test-xcheck)
+	@$(call signoff_item,four-state,$(SUBMAKE) test-xcheck$(TOP_TESTS))
 
 signoff-item-rtl-tests:
-	@$(call signoff_item,rtl-tests,$(SUBMAKE) test-rtl)
+	@$(call signoff_item,rtl-tests,$(SUBMAKE) test-rtl$(TOP_TESTS))
 
 # A missing status counts as a failure.
 signoff-summary:

@@ -4,8 +4,9 @@
 # ksw_top with every lane linked as its netlist, in each mode at each corner.
 # TOP_SPEF=none times the top without parasitics; such a run is an estimate
 # and never passes here.
-TOP_NETLIST ?= $(BUILD)/ksw_top/6_final.v
-TOP_SPEF ?= $(BUILD)/ksw_top/6_final.spef
+FLAT_TOP ?= ksw_top
+TOP_NETLIST ?= $(BUILD)/$(FLAT_TOP)/6_final.v
+TOP_SPEF ?= $(BUILD)/$(FLAT_TOP)/6_final.spef
 LANE_NETLIST ?= $(BUILD)/ksw_lane/6_final.v
 LANE_SPEF ?= $(BUILD)/ksw_lane/6_final.spef
 FLAT_OUT ?= $(BUILD)/flat
@@ -13,7 +14,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_THREADS := 2
 FLAT_TIMEOUT ?= 3600
-FLAT_ENV = FLAT_OUT=$(FLAT_OUT) KIT=$(KIT) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+FLAT_ENV = FLAT_TOP=$(FLAT_TOP) FLAT_OUT=$(FLAT_OUT) KIT=$(KIT) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
     LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF)
 
 .PHONY: flat-timing
@@ -50,10 +51,11 @@ flat-timing:
 	exit $$failed
 
 # clock arrival at the lane pins of the routed top
-PINS_DB ?= $(BUILD)/ksw_top/6_final.odb
-PINS_SPEF ?= $(BUILD)/ksw_top/6_final.spef
+PINS_BLOCK ?= ksw_top
+PINS_DB ?= $(BUILD)/$(PINS_BLOCK)/6_final.odb
+PINS_SPEF ?= $(BUILD)/$(PINS_BLOCK)/6_final.spef
 
 .PHONY: lane-pins
 
 lane-pins:
-	KIT=$(KIT) PINS_DB=$(PINS_DB) PINS_SPEF=$(PINS_SPEF) openroad -no_init -exit flow/check/lane_pins.tcl
+	KIT=$(KIT) PINS_BLOCK=$(PINS_BLOCK) PINS_DB=$(PINS_DB) PINS_SPEF=$(PINS_SPEF) openroad -no_init -exit flow/check/lane_pins.tcl

@@ -1,4 +1,4 @@
-# Flat timing of ksw_top with every lane linked as its netlist, one mode and one corner a session (sta)
+# Flat timing of a top (ksw_top, or FLAT_TOP) with every lane linked as its netlist, one mode and one corner a session (sta)
 
 set started [clock seconds]
 foreach variable {MODE CORNER FLAT_OUT TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF} {
@@ -66,7 +66,9 @@ proc ps {seconds} {
     return [expr {$seconds * 1e12}]
 }
 
-say "flat timing of ksw_top, mode $mode, corner $corner"
+# Both tops read the six-lane constraints, which take the lane count from the ports.
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "ksw_top"}]
+say "flat timing of $top, mode $mode, corner $corner"
 
 # OpenROAD links a netlist only against physical views, so the lanes could
 # not link as modules there.
@@ -118,7 +120,7 @@ foreach {variable limit} {FLAT_INSERTION_LIMIT insertion_limit FLAT_SKEW_LIMIT s
 # libraries of this corner alone
 # Cell flavours of both levels, as the flow reads them; the kit's file names
 # carry the releases that the platform configuration names.
-source flow/ksw_top/setup.tcl
+source flow/$top/setup.tcl
 set flavours [concat $vt_flavours $fixed_flavours]
 source flow/ksw_lane/setup.tcl
 set flavours [lsort -unique [concat $flavours $vt_flavours $fixed_flavours $repair_flavours]]
@@ -149,8 +151,8 @@ if {[llength [get_lib_cells -quiet */ksw_lane]]} {
 # link
 read_verilog $lane_netlist
 read_verilog $top_netlist
-if {![link_design ksw_top]} {
-    stop "ksw_top does not link"
+if {![link_design $top]} {
+    stop "$top does not link"
 }
 elapsed linked
 

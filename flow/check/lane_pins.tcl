@@ -1,10 +1,14 @@
 # Clock arrival at the lanes' clock pins at SS against the specification's
-# budget: at most 330 ps from the top's clock port, matched within 20 ps
+# budget: at most 330 ps from the top's clock port (350 ps in the eight-lane
+# derivative, whose settings give it), matched within 20 ps
 
-set block ksw_top
+set block [expr {[info exists ::env(PINS_BLOCK)] ? $::env(PINS_BLOCK) : "ksw_top"}]
 set kit $::env(KIT)
 set database $::env(PINS_DB)
 source flow/$block/setup.tcl
+if {![info exists lane_pin_limit_ps]} {
+    set lane_pin_limit_ps 330.0
+}
 
 # one corner, the lanes by their Liberty view
 suppress_message STA 1212
@@ -18,7 +22,7 @@ foreach flavour [concat $vt_flavours $fixed_flavours $repair_flavours] {
 read_liberty $block_views/${lane_cell}_SS.lib
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/$block.func.sdc
+read_sdc constraints/ksw_top.func.sdc
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
@@ -51,9 +55,9 @@ if {[llength $arrivals] == 0} {
 set low [tcl::mathfunc::min {*}$arrivals]
 set high [tcl::mathfunc::max {*}$arrivals]
 set verdict pass
-if {$high > 330.0 || $high - $low > 20.0} {
+if {$high > $lane_pin_limit_ps || $high - $low > 20.0} {
     set verdict fail
 }
-puts [format "lane clock pins of %s at SS, %s, no derates: %.1f to %.1f ps, spread %.1f ps, limit 330 ps and 20 ps: %s" \
-    $database $parasitics $low $high [expr {$high - $low}] $verdict]
+puts [format "lane clock pins of %s at SS, %s, no derates: %.1f to %.1f ps, spread %.1f ps, limit %.0f ps and 20 ps: %s" \
+    $database $parasitics $low $high [expr {$high - $low}] $lane_pin_limit_ps $verdict]
 exit [expr {$verdict eq "pass" ? 0 : 1}]

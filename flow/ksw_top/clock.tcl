@@ -81,10 +81,11 @@ foreach iterm $sinks {
 # Trunk
 # The port is at the south-west corner. The first buffer stands beside it,
 # repeaters carry the clock east along the band of rows under the south lanes
-# and up the spine to the root at the middle row. Every row's branch then
-# runs half a row pitch north or south to a repeater and half a pitch on to
-# its tap, the middle row's branch turning back to it, so the three taps are
-# the same wire length and the same number of buffers from the port. The
+# and up the spine to the root at the middle row. With three rows, every
+# row's branch then runs half a row pitch north or south to a repeater and
+# half a pitch on to its tap, the middle row's branch turning back to it, so
+# the three taps are the same wire length and the same number of buffers from
+# the port. Four rows are reached alike (below). The
 # repeaters are SLVT, as the lanes' trees are, so that both follow the
 # corners alike.
 set core [$block getCoreArea]
@@ -94,18 +95,38 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set entry_x [expr {max($port_x, [$core xMin] + [$trunk_master getWidth])}]
 set entry [place_clock_buffer clock_entry $entry_x $band_y $port_net]
 set south [place_clock_run clock_south $entry $entry_x $band_y $spine_x $band_y]
-if {$row_count != 3} {
-    error "clock: the trunk is drawn for three lane rows, not $row_count"
-}
-set root_y [lindex $tap_y 1]
-set root [place_clock_run clock_spine $south $spine_x $band_y $spine_x $root_y]
-set half_pitch [expr {([lindex $tap_y 2] - [lindex $tap_y 0]) / 4}]
-
 set row_taps {}
-foreach row {0 1 2} turn [list [expr {$root_y - $half_pitch}] [expr {$root_y + $half_pitch}] [expr {$root_y + $half_pitch}]] {
-    set net [place_clock_buffer clock_branch_${row}_1 $spine_x $turn $root]
-    set net [place_clock_buffer clock_branch_${row}_2 $spine_x [lindex $tap_y $row] $net]
-    lappend row_taps $row $net
+switch $row_count {
+    3 {
+        set root_y [lindex $tap_y 1]
+        set root [place_clock_run clock_spine $south $spine_x $band_y $spine_x $root_y]
+        set half_pitch [expr {([lindex $tap_y 2] - [lindex $tap_y 0]) / 4}]
+        foreach row {0 1 2} turn [list [expr {$root_y - $half_pitch}] [expr {$root_y + $half_pitch}] [expr {$root_y + $half_pitch}]] {
+            set net [place_clock_buffer clock_branch_${row}_1 $spine_x $turn $root]
+            set net [place_clock_buffer clock_branch_${row}_2 $spine_x [lindex $tap_y $row] $net]
+            lappend row_taps $row $net
+        }
+    }
+    4 {
+        # Four rows: the root stands midway between rows 1 and 2, a branch
+        # runs a row pitch north and south to a buffer midway between the
+        # two rows of its half, and each of those drives half a pitch on to
+        # its two taps.
+        set root_y [expr {([lindex $tap_y 1] + [lindex $tap_y 2]) / 2}]
+        set root [place_clock_run clock_spine $south $spine_x $band_y $spine_x $root_y]
+        foreach half {south north} rows {{0 1} {2 3}} {
+            lassign $rows low high
+            set half_y [expr {([lindex $tap_y $low] + [lindex $tap_y $high]) / 2}]
+            set half_net [place_clock_buffer clock_branch_$half $spine_x $half_y $root]
+            foreach row $rows {
+                set net [place_clock_buffer clock_branch_${row}_tap $spine_x [lindex $tap_y $row] $half_net]
+                lappend row_taps $row $net
+            }
+        }
+    }
+    default {
+        error "clock: the trunk is drawn for three or four lane rows, not $row_count"
+    }
 }
 
 # Row taps

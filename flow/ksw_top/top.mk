@@ -1,6 +1,10 @@
 # Top level and the lane views that it reads, included by the Makefile
 
-TOP := $(BUILD)/ksw_top
+# TOP_BLOCK=ksw_top8 builds the eight-lane derivative with the same rules. Its
+# folder flow/ksw_top8 holds its settings and sources the six-lane top's
+# scripts, and both tops read the same constraints.
+TOP_BLOCK ?= ksw_top
+TOP := $(BUILD)/$(TOP_BLOCK)
 LANE_VIEWS := $(LANE)/views
 TOP_SDC ?= constraints/ksw_top.func.sdc
 
@@ -36,8 +40,12 @@ $(LANE_VIEWS)/ksw_lane_%.lib: $(KIT)/.done $(LANE_VIEW_DB) $(call VIEW_INPUTS,LI
 	$(VIEW_ENV) VIEW=$* $(PINNED) $(OPENROAD) -log $(LANE_VIEWS)/logs/$*.log flow/views/lane_views.tcl
 
 # top stages
-TOP_ENV = QT_QPA_PLATFORM=offscreen BLOCK=ksw_top KIT=$(KIT) OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS)
-TOP_SETUP := flow/ksw_top/setup.tcl
+TOP_ENV = QT_QPA_PLATFORM=offscreen BLOCK=$(TOP_BLOCK) KIT=$(KIT) OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS)
+TOP_SETUP := flow/$(TOP_BLOCK)/setup.tcl flow/ksw_top/setup.tcl
+
+# a stage script of the top and the derivative's file that sources it; the
+# signatures sort and merge the names, so the six-lane lists are unchanged
+top_script = flow/$(TOP_BLOCK)/$(1) flow/ksw_top/$(1)
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -51,14 +59,14 @@ top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
 # The lanes are black boxes here, linked later to their views.
-$(TOP)/1_synth.v: $(KIT)/.done $(call signature,$(TOP)/signature/synth,flow/ksw_top/synth.tcl flow/synth/synth.tcl $(TOP_SETUP) flow/ksw_lane/setup.tcl $(RTL_FILES))
+$(TOP)/1_synth.v: $(KIT)/.done $(call signature,$(TOP)/signature/synth,$(call top_script,synth.tcl) flow/synth/synth.tcl $(TOP_SETUP) flow/ksw_lane/setup.tcl $(RTL_FILES))
 	mkdir -p $(TOP)/logs
-	$(TOP_ENV) $(TOP_PINNED) yosys -q -c flow/ksw_top/synth.tcl -l $(TOP)/logs/1_synth.log
+	$(TOP_ENV) $(TOP_PINNED) yosys -q -c flow/$(TOP_BLOCK)/synth.tcl -l $(TOP)/logs/1_synth.log
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEW_FILES) $(call signature,$(TOP)/signature/floorplan,$(FLOW_LIB) flow/lib/floorplan.tcl $(TOP_SETUP) flow/ksw_top/floorplan.tcl $(TOP_SDC) $(DFT_FILES))
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEW_FILES) $(call signature,$(TOP)/signature/floorplan,$(FLOW_LIB) flow/lib/floorplan.tcl $(TOP_SETUP) $(call top_script,floorplan.tcl) $(TOP_SDC) $(DFT_FILES))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/lib/floorplan.tcl
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$(FLOW_LIB) flow/lib/pdn.tcl $(TOP_SETUP) flow/ksw_top/pdn.tcl)
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$(FLOW_LIB) flow/lib/pdn.tcl $(TOP_SETUP) $(call top_script,pdn.tcl))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/3_pdn.log flow/lib/pdn.tcl
 
 # The top places by its own script, which moves the result ports' edge slices
@@ -66,7 +74,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl flow/ksw_top/result_edge.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) flow/ksw_top/clock.tcl $(TOP_SDC))
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) $(call top_script,clock.tcl) $(TOP_SDC))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/5_cts.log flow/lib/cts.tcl
 
 $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_SETUP) $(TOP_SDC))
@@ -90,7 +98,7 @@ TOP_LEFS = $(LANE_LEFS) $(LANE_VIEWS)/ksw_lane.lef
 TOP_GDS = $(LANE_GDS) $(LANE)/6_final.gds
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds $(call signature,$(TOP)/signature/gds,flow/lib/gds.py)
-	$${PYTHON_EXE:-python3} flow/lib/gds.py $(KIT) $(TOP)/6_final.def ksw_top $@.tmp.gds \
+	$${PYTHON_EXE:-python3} flow/lib/gds.py $(KIT) $(TOP)/6_final.def $(TOP_BLOCK) $@.tmp.gds \
 	    $(TOP_LEFS) -- $(TOP_GDS) > $(TOP)/logs/6_gds.log
 	mv $@.tmp.gds $@
 
@@ -110,3 +118,12 @@ TOP_CHECK_DB ?= $(TOP)/4_place.odb
 
 check-top-floorplan: $(TOP_CHECK_DB)
 	openroad -no_init -python -exit tests/check_top_floorplan.py $(TOP_CHECK_DB)
+
+# eight-lane derivative: the same stages with TOP_BLOCK=ksw_top8, in
+# build/ksw_top8
+TOP8_STAGES := synth floorplan pdn place cts grt route eco final gds timing
+
+.PHONY: $(addprefix top8-,$(TOP8_STAGES))
+
+$(addprefix top8-,$(TOP8_STAGES)): top8-%:
+	$(MAKE) top-$* TOP_BLOCK=ksw_top8
