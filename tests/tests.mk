@@ -28,10 +28,12 @@ signoff-function:
 	signoff run signoff/ksw_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF_OUT)/ksw_top
 	signoff run signoff/ksw_lane.toml --only lock,design,bench,coverage -j 4 --out $(CI_SIGNOFF_OUT)/ksw_lane
 
-# constraints and taps before routing, on the placed lane and the top netlist
-signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v
+# constraints and taps before routing, on the placed lane and both tops'
+# netlists
+signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v top8-synth
 	signoff run signoff/ksw_lane.toml --early $(LANE)/4_place.odb --out $(CI_SIGNOFF_OUT)/ksw_lane.early
 	signoff run signoff/ksw_top.toml --early $(BUILD)/ksw_top/1_synth.v --out $(CI_SIGNOFF_OUT)/ksw_top.early
+	signoff run signoff/ksw_top8.toml --early $(BUILD)/ksw_top8/1_synth.v --out $(CI_SIGNOFF_OUT)/ksw_top8.early
 
 # everything a landing needs, in two chains that .ci/run starts side by side
 ci-function: test signoff-function

@@ -67,7 +67,12 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # Bump sites as the feed points of the sign-off configuration: under each
-# pad, three points on each of its M9 straps.
+# pad, three points on each of its M9 straps. The grid ends at the core, so a
+# pad at the die's edge loses the points that fall outside it (on the
+# eight-lane top's 504.9 um die the outer straps stand 0.04 um outside).
+set core [[ord::get_db_block] getCoreArea]
+set core_low [expr {[ord::dbu_to_microns [$core xMin]] + $m9_width / 2}]
+set core_high [expr {[ord::dbu_to_microns [$core xMax]] - $m9_width / 2}]
 set sources [open $out/reports/power_sources.toml w]
 foreach net {VDD VSS} {
     set points {}
@@ -78,7 +83,12 @@ foreach net {VDD VSS} {
         }
         foreach dx $m9_group {
             foreach dy $m9_group {
-                lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+                set point_x [expr {$x + $dx}]
+                set point_y [expr {$y + $dy}]
+                if {min($point_x, $point_y) < $core_low || max($point_x, $point_y) > $core_high} {
+                    continue
+                }
+                lappend points [format {["M9", %.3f, %.3f]} $point_x $point_y]
             }
         }
     }

@@ -28,6 +28,14 @@ puts [format "cells %.0f um2 in %.0f um2 of rows (%.1f%%), placement density %.2
 
 global_placement -timing_driven -density $density
 
+# units drawn to the middle of the spine, where the block's settings name them
+if {[info exists middle_units]} {
+    source flow/ksw_top/middle_units.tcl
+    set middle_registers [middle_units_fix]
+    global_placement -timing_driven -density $density
+    middle_units_release $middle_registers
+}
+
 # result edge slices beside their ports
 source flow/ksw_top/result_edge.tcl
 
@@ -96,7 +104,11 @@ puts "correction broadcast: $row_buffers row buffers on [dict size $row_loads] n
 estimate_parasitics -placement
 buffer_ports
 repair_design
-detailed_placement
+# A failed legalisation leaves its database for diagnosis.
+if {[catch {detailed_placement} message]} {
+    write_db $out/4_place_failed.odb
+    error $message
+}
 estimate_parasitics -placement
 # Setup repair at placement, bounded in passes so that the stage keeps its
 # run time; the tree and routing stages repair again.

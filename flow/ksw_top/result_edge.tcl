@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
     if {![regexp {^g_result\[([0-9]+)\]\.u_result\.u_edge_slice\.} $name -> lane]} {
         continue
     }
+    # Gates named by their unit (the eight-lane netlist's _N_) follow the
+    # registers below, as unnamed gates do.
+    if {[regexp {\._[0-9]+_$} $name]} {
+        continue
+    }
     if {[regexp {\.(out|skid)_data\[([0-9]+)\]} $name -> kind bit]} {
         set port result_data\[[expr {64 * $lane + $bit}]\]
     } else {

@@ -12,3 +12,14 @@ set top_cell_area 9000.0
 # six-lane top, so their budget is 350 ps, and 350 + 225 ps in the lane stays
 # under the 595 ps insertion limit.
 set lane_pin_limit_ps 350.0
+
+# Units placed by data flow. Left to itself, global placement put the
+# correction unit, the sequencer and the register file beside lane 0 at the
+# south end, 370 um from the north row's broadcast registers. They stand
+# around the middle channel instead, with the digit input at the channel's
+# west end and the broadcast root, and only the row registers of the
+# broadcast stay at their rows.
+set middle_units {u_corr.* u_seq.* u_regs.* u_digit.* u_bcast.*}
+set middle_exclude {u_bcast.g_row*}
+set middle_density 0.55
+set middle_east_reserve 25.0
