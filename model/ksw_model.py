@@ -11,6 +11,9 @@ COEFS = 128
 PAIRS = 2 * COEFS
 MAX_DIGITS = MODULI - 1
 
+# the eight-lane derivative ksw_top8
+DERIVATIVE_LANES = 8
+
 # bench array strides, in words per lane
 KEY_STRIDE = 7680
 RESULT_STRIDE = 1024
@@ -313,13 +316,13 @@ def force_centred(case, tile, c, centred):
         | limbs[0] | (limbs[1] << 32)
 
 
-def extremes_case(name):
+def extremes_case(name, lanes=NUM_LANES):
     """Moduli at both ends of the range, t near 2^20, extreme digits and keys."""
     rng = random.Random(5)
-    top = primes_below(R, NUM_LANES)
-    bottom = primes_above(1 << 20, NUM_LANES)
+    top = primes_below(R, lanes)
+    bottom = primes_above(1 << 20, lanes)
     moduli = []
-    for i in range(NUM_LANES):
+    for i in range(lanes):
         moduli += [top[i], bottom[i]]
     # P, modulus 1, is the largest prime below 2^28 so that delta is largest
     moduli[0], moduli[1] = bottom[0], top[0]
@@ -337,7 +340,7 @@ def extremes_case(name):
                     value = rng.choice(digit_values) if rng.random() < 0.5 else rng.getrandbits(32)
                 case.digit[tile][j][c] = value
     key_values = [0, R - 1]
-    for lane in range(NUM_LANES):
+    for lane in range(lanes):
         for tile in range(case.tiles):
             for j in range(case.digits_per_tile):
                 for w in range(PAIRS):
@@ -361,13 +364,15 @@ def extremes_case(name):
     return case
 
 
-def make_cases():
+def make_cases(lanes=NUM_LANES):
+    """The bench's cases at a lane count, with the most digits that it allows."""
     cases = []
-    cases.append(random_case("workload", 1, MAX_DIGITS, 2, low=1 << 27, t=65537))
-    cases.append(random_case("small", 2, 3, 2, full_keys=True, junk_bits=True))
-    cases.append(random_case("digits1", 3, 1, 2, t=1 << 19))
-    cases.append(random_case("digits4", 4, 4, 2))
-    cases.append(extremes_case("extremes"))
-    # the parameter's other end, for the eight-lane RTL test
-    cases.append(random_case("lanes8", 8, 2 * LANE_RANGE[1] - 1, 1, lanes=LANE_RANGE[1]))
+    cases.append(random_case("workload", 1, 2 * lanes - 1, 2, low=1 << 27, t=65537, lanes=lanes))
+    cases.append(random_case("small", 2, 3, 2, full_keys=True, junk_bits=True, lanes=lanes))
+    cases.append(random_case("digits1", 3, 1, 2, t=1 << 19, lanes=lanes))
+    cases.append(random_case("digits4", 4, 4, 2, lanes=lanes))
+    cases.append(extremes_case("extremes", lanes))
+    if lanes == NUM_LANES:
+        # the parameter's other end, for the eight-lane RTL test
+        cases.append(random_case("lanes8", 8, 2 * LANE_RANGE[1] - 1, 1, lanes=LANE_RANGE[1]))
     return cases

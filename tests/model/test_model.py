@@ -115,6 +115,26 @@ def test_function_eight_lanes():
     check_case(model.random_case("check", 27, 2, 1, lanes=8))
 
 
+def test_function_extremes_eight_lanes():
+    case = model.extremes_case("extremes", model.DERIVATIVE_LANES)
+    check_case(case, tiles=1)
+    assert case.const.p == model.primes_below(R, 1)[0]
+    assert min(case.const.moduli) == model.primes_above(1 << 20, 1)[0]
+
+
+def test_derivative_cases():
+    cases = {case.name: case for case in model.make_cases(model.DERIVATIVE_LANES)}
+    assert sorted(cases) == ["digits1", "digits4", "extremes", "small", "workload"]
+    for case in cases.values():
+        assert case.lanes == 8 and len(case.const.moduli) == 16
+        assert len(case.config_words()) == 4 + 3 * 16
+        assert len(case.results()) == 8
+    workload = cases["workload"]
+    assert workload.digits_per_tile == 15 and workload.tiles == 2
+    assert len(workload.digit_stream()) == model.DIGIT_WORDS
+    assert len(workload.key_stream(7)) == model.KEY_STRIDE
+
+
 def test_lane_zero_stream_length():
     case = model.random_case("check", 22, 1, 2)
     streams = case.results()
@@ -137,10 +157,14 @@ def read_hex(path):
     return words
 
 
-@pytest.mark.parametrize("case", model.make_cases(), ids=lambda case: case.name)
-def test_case_files_current(case, tmp_path):
+CASES = [(case, directory) for lanes, directory in gen_cases.CASE_SETS for case in model.make_cases(lanes)]
+
+
+@pytest.mark.parametrize("case,directory", CASES,
+                         ids=["%s/%s" % (os.path.basename(d), c.name) for c, d in CASES])
+def test_case_files_current(case, directory, tmp_path):
     gen_cases.write_case(case, str(tmp_path))
     for part in ("config", "digit", "key", "result"):
         name = "%s_%s.hex" % (case.name, part)
-        committed = os.path.join(ROOT, "tests", "cases", name)
+        committed = os.path.join(directory, name)
         assert read_hex(committed) == read_hex(os.path.join(str(tmp_path), name)), name
