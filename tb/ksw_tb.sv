@@ -3,7 +3,15 @@
 
 module ksw_tb;
 
+  // The eight-lane derivative is a module of its own, ksw_top8, so the define
+  // picks the DUT, its lane count and its cases, and no parameter is overridden.
+`ifdef KSW_TOP8
+  localparam int LANES = 8;
+  localparam string CASES = "tests/cases/top8/";
+`else
   localparam int LANES = 6;
+  localparam string CASES = "tests/cases/";
+`endif
   localparam int MODULI = 2 * LANES;
   localparam int CHAINS = 4 * LANES + 5;
   localparam int COEFS = 128;
@@ -65,7 +73,11 @@ module ksw_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+`ifdef KSW_TOP8
+  ksw_top8 dut (
+`else
   ksw_top dut (
+`endif
     .core_clk(core_clk),
     .apb_clk(apb_clk),
     .core_rst_n(core_rst_n),
@@ -99,6 +111,8 @@ module ksw_tb;
   string test_name = "workload";
   int seed = 1;
   real core_period = 1.0;
+  real run_period = 1.0;
+  real config_period = 0.0;
   real core_offset = 0.0;
   real apb_offset = 0.0;
   real reset_length = RESET_NS;
@@ -676,10 +690,21 @@ module ksw_tb;
   endfunction
 
   task automatic check_registers(input logic [31:0] status);
+    config_clock(1'b1);
     expect_read(ID_ADDR, ID_VALUE);
     expect_read(CTRL_ADDR, 32'h0);
     expect_read(STATUS_ADDR, status);
     for (int i = 0; i < CONFIG_WORDS; i++) expect_read(config_address(i), shadow[i]);
+    config_clock(1'b0);
+  endtask
+
+  // With +config_period_ns=N core_clk runs at N ns while all the constants are
+  // written or read back. An idle core cycle costs as much simulation time as
+  // a busy one, and at eight lanes the writes alone take about 3,400 cycles at 1 ns.
+  task automatic config_clock(input bit on);
+    if (config_period <= 0.0) return;
+    core_period = on ? config_period : run_period;
+    wait_cycles(2);
   endtask
 
   task automatic check_some_registers(input logic [31:0] status);
@@ -692,10 +717,10 @@ module ksw_tb;
 
   // case loading and runs
   task automatic load_case(input string name);
-    $readmemh({"tests/cases/", name, "_config.hex"}, config_mem);
-    $readmemh({"tests/cases/", name, "_digit.hex"}, digit_mem);
-    $readmemh({"tests/cases/", name, "_key.hex"}, key_mem);
-    $readmemh({"tests/cases/", name, "_result.hex"}, result_mem);
+    $readmemh({CASES, name, "_config.hex"}, config_mem);
+    $readmemh({CASES, name, "_digit.hex"}, digit_mem);
+    $readmemh({CASES, name, "_key.hex"}, key_mem);
+    $readmemh({CASES, name, "_result.hex"}, result_mem);
     case_digits = int'(config_mem[0]);
     case_tiles = int'(config_mem[1]);
     if (case_digits < 1 || case_digits > MODULI - 1 || case_tiles < 1 || case_tiles > MAX_TILES) begin
@@ -719,11 +744,13 @@ module ksw_tb;
 
   // PINV of modulus 1 (P) is unused and keeps its reset value, as does a register already at the case's value
   task automatic configure();
+    config_clock(1'b1);
     for (int i = 0; i < CONFIG_WORDS; i++) begin
       if (i == modulus_index(1, 2) || (config_mem[i] & config_mask(i)) == shadow[i]) continue;
       write_ok(config_address(i), config_mem[i]);
       shadow[i] = config_mem[i] & config_mask(i);
     end
+    config_clock(1'b0);
   endtask
 
   task automatic load_run(input int tiles);
@@ -1499,7 +1526,9 @@ module ksw_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("config_period_ns=%f", config_period));
     if (core_period <= 0.0) core_period = 1.0;
+    run_period = core_period;
     test_random = next_random(32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9));
     digit_random = digit_random ^ 32'(seed);
     core_offset = 0.137 + 0.0173 * real'(seed % 7);

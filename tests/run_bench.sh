@@ -1,29 +1,29 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs it once per bench run.
-# Usage: tests/run_bench.sh [pattern]   (RTL_DIR and BENCH take the RTL or bench from elsewhere)
+# Usage: tests/run_bench.sh [pattern]   (DESIGN=designs/ksw_top8.json runs the eight-lane
+# derivative's bench, RTL_DIR and BENCH take the RTL or bench from elsewhere)
 set -u
 cd "$(dirname "$0")/.."
 
+design=${DESIGN:-design.json}
 rtl=${RTL_DIR:-rtl}
-build=${BUILD_DIR:-build/tb}
+build=${BUILD_DIR:-build/tb/$(basename "$design" .json)}
 pattern=${1:-}
 bench=${BENCH:-tb/ksw_tb.sv}
 period_ns=1
 
-runs=(
-  "+test=workload +seed=1"
-  "+test=gaps +seed=2"
-  "+test=digits1 +seed=3"
-  "+test=digits4 +seed=4"
-  "+test=extremes +seed=5"
-  "+test=backpressure +seed=6"
-  "+test=core_reset +seed=7"
-  "+test=apb_reset +seed=8"
-  "+test=core_reset_apb +seed=9"
-  "+test=both_resets +seed=10"
-  "+test=registers +seed=11"
-  "+test=result_hold +seed=12"
-)
+# runs and bench defines from the design file
+bench_list() {
+  python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]
+for item in bench.get(sys.argv[2], []): print(sys.argv[3] + item)' "$design" "$1" "${2:-}"
+}
+mapfile -t runs < <(bench_list plusargs)
+mapfile -t defines < <(bench_list defines +define+)
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no bench runs read from $design"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 mkdir -p "$build"
 
@@ -43,7 +43,7 @@ done
 files+=("$rtl"/models/*.v "$build/icg_model.sv" "$bench")
 
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
-    --top-module ksw_tb -Mdir "$build/obj" -o ksw_tb "${files[@]}" > "$build/build.log" 2>&1; then
+    --top-module ksw_tb -Mdir "$build/obj" -o ksw_tb "${defines[@]}" "${files[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "bench build failed, see $build/build.log"
   echo "0 passed, 1 failed"
