@@ -3,6 +3,7 @@
 CI_SIGNOFF_OUT := $(BUILD)/signoff-ci
 
 .PHONY: test test-model test-unit test-bench test-rtl test-xcheck \
+        test-bench8 test-rtl8 test-xcheck8 \
         signoff-function signoff-early ci ci-function ci-flow
 
 # simulation tests
@@ -22,6 +23,16 @@ test-rtl:
 
 test-xcheck:
 	bash tests/xcheck/run.sh
+
+# the eight-lane derivative ksw_top8
+test-bench8:
+	DESIGN=designs/ksw_top8.json bash tests/run_bench.sh
+
+test-rtl8:
+	$(MAKE) -C tests/rtl test8
+
+test-xcheck8:
+	DESIGN=designs/ksw_top8.json bash tests/xcheck/run.sh
 
 # sign-off groups that need only the sources
 signoff-function:

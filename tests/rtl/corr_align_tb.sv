@@ -7,7 +7,7 @@
 // and +corr_cycles=N another distance; both must then fail.
 module corr_align_tb;
 
-  localparam int NUM_LANES = 6;
+  `include "ksw_lanes.svh"
   localparam int COEFS = 128;
   localparam int MAX_TERMS = 2 * COEFS;
   localparam int SUBTRACT_STAGE = 8;
@@ -18,7 +18,7 @@ module corr_align_tb;
 
   ksw_top_run #(
     .NUM_LANES(NUM_LANES),
-    .CASE("small")
+    .CASE({CASE_FOLDER, "small"})
   ) run (
     .finished(finished),
     .errors(errors)

@@ -1,6 +1,7 @@
-// Runs one case of tests/cases through ksw_top: writes the constants over
-// APB, starts the run, streams digits and keys without gaps and checks every
-// result word. The case must be written for NUM_LANES lanes. With
+// Runs one case of tests/cases through ksw_top, or ksw_top8 with KSW_TOP8:
+// writes the constants over APB, checks ID, starts the run, streams digits and
+// keys without gaps and checks every result word. The case must be written for
+// NUM_LANES lanes, which must be the DUT's. With
 // CHECK_SPACING, consecutive digit passes of a tile must take their first
 // coefficient 256 cycles apart at the port, and every pass must start its
 // pair 0 the same number of cycles after that coefficient.
@@ -46,9 +47,13 @@ module ksw_top_run #(
   always #0.5 core_clk = ~core_clk;
   always #5 apb_clk = ~apb_clk;
 
+`ifdef KSW_TOP8
+  ksw_top8 dut (
+`else
   ksw_top #(
     .NUM_LANES(NUM_LANES)
   ) dut (
+`endif
     .core_clk(core_clk),
     .apb_clk(apb_clk),
     .core_rst_n(core_rst_n),
@@ -229,6 +234,11 @@ module ksw_top_run #(
     apb_access(1'b0, 12'h104, 0, status, error);
     if (error || status != config_words[5]) begin
       $display("ERROR QINV(0) read back %08x", status);
+      errors++;
+    end
+    apb_access(1'b0, 12'h000, 0, status, error);
+    if (error || status != {16'h4B53, 8'h01, 8'(NUM_LANES)}) begin
+      $display("ERROR ID reads %08x at %0d lanes", status, NUM_LANES);
       errors++;
     end
 

@@ -1,10 +1,10 @@
-// Core and APB reset boundary of ksw_top: counts the core_clk edges from each
-// edge of core_rst_n to the ports, the top's units, every lane and the APB
-// side's view of the core reset, and checks that no stream moves a word at the
-// end of a cycle in which any logic behind the port is in reset.
+// Core and APB reset boundary of ksw_top or ksw_top8: counts the core_clk
+// edges from each edge of core_rst_n to the ports, the top's units, every lane
+// and the APB side's view of the core reset, and checks that no stream moves a
+// word at the end of a cycle in which any logic behind the port is in reset.
 module reset_tb;
 
-  localparam int NUM_LANES = 6;
+  `include "ksw_lanes.svh"
   localparam int SCAN_CHAINS = 4 * NUM_LANES + 5;
   localparam int KEY_STRIDE = 7680;
   // the shortest reset, 40 ns, is longer than 12 core_clk cycles
@@ -55,9 +55,13 @@ module reset_tb;
     end
   end
 
+`ifdef KSW_TOP8
+  ksw_top8 dut (
+`else
   ksw_top #(
     .NUM_LANES(NUM_LANES)
   ) dut (
+`endif
     .core_clk(core_clk),
     .apb_clk(apb_clk),
     .core_rst_n(core_rst_n),
@@ -93,9 +97,9 @@ module reset_tb;
   logic [63:0] key_words [0:NUM_LANES*KEY_STRIDE-1];
 
   initial begin
-    $readmemh("tests/cases/small_config.hex", config_words);
-    $readmemh("tests/cases/small_digit.hex", digit_words);
-    $readmemh("tests/cases/small_key.hex", key_words);
+    $readmemh({"tests/cases/", CASE_FOLDER, "small_config.hex"}, config_words);
+    $readmemh({"tests/cases/", CASE_FOLDER, "small_digit.hex"}, digit_words);
+    $readmemh({"tests/cases/", CASE_FOLDER, "small_key.hex"}, key_words);
   end
 
   // streams, restarted at every run

@@ -1,17 +1,17 @@
-// Gapless run of the workload case (11 digits, 2 tiles) with the digit port
-// spacing checked for every pair of consecutive digit passes in a tile. In
-// every lane the first refill word of a key bank must be written in the cycle
-// right after the last read of that bank.
+// Gapless run of the workload case (2 tiles of 11 digits, 15 at eight lanes)
+// with the digit port spacing checked for every pair of consecutive digit
+// passes in a tile. In every lane the first refill word of a key bank must be
+// written in the cycle right after the last read of that bank.
 module workload_tb;
 
-  localparam int NUM_LANES = 6;
+  `include "ksw_lanes.svh"
 
   logic finished;
   int   errors;
 
   ksw_top_run #(
     .NUM_LANES(NUM_LANES),
-    .CASE("workload"),
+    .CASE({CASE_FOLDER, "workload"}),
     .CHECK_SPACING(1'b1)
   ) run (
     .finished(finished),

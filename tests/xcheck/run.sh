@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Four-state simulation of ksw_top with Icarus (RTL_DIR=dir checks another copy of the RTL)
+# Four-state simulation of ksw_top with Icarus (RTL_DIR=dir checks another copy of the RTL,
+# DESIGN=designs/ksw_top8.json the eight-lane derivative, with the design file's defines)
 set -u
 cd "$(dirname "$0")/../.."
 
+design=${DESIGN:-design.json}
 rtl=${RTL_DIR:-rtl}
-build=${BUILD_DIR:-build/xcheck}
+build=${BUILD_DIR:-build/xcheck/$(basename "$design" .json)}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 rm -rf "$build/rtl"
 mkdir -p "$build/rtl"
@@ -27,8 +29,16 @@ for file in "$build"/rtl/*.sv; do
 done
 files+=("$rtl"/models/*.v "$build/kit_cells.v" tests/xcheck/xcheck_tb.sv)
 
+if ! define_list=$(python3 -c 'import json, sys
+print(" ".join("-D" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design"); then
+  echo "design file $design not read"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+read -r -a defines <<< "$define_list"
+
 log="$build/xcheck.log"
-if ! iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb "${files[@]}" > "$build/build.log" 2>&1; then
+if ! iverilog -g2012 "${defines[@]}" -o "$build/xcheck.vvp" -s xcheck_tb "${files[@]}" > "$build/build.log" 2>&1; then
   grep -E "error" "$build/build.log" | head -10
   echo "xcheck build failed, see $build/build.log"
   echo "0 passed, 1 failed"

@@ -1,9 +1,13 @@
-// Four-state check: no control output of ksw_top is unknown once both resets have acted
+// Four-state check: no control output of ksw_top (ksw_top8 with KSW_TOP8) is unknown once both resets have acted
 `timescale 1ns / 1ps
 
 module xcheck_tb;
 
+`ifdef KSW_TOP8
+  localparam int LANES = 8;
+`else
   localparam int LANES = 6;
+`endif
   localparam int CHAINS = 4 * LANES + 5;
   localparam real RESET_NS = 50.0;
 
@@ -35,7 +39,11 @@ module xcheck_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+`ifdef KSW_TOP8
+  ksw_top8 dut (
+`else
   ksw_top dut (
+`endif
     .core_clk(core_clk),
     .apb_clk(apb_clk),
     .core_rst_n(core_rst_n),
