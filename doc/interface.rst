@@ -1,47 +1,49 @@
 Icefish-KSW: ports and registers
 ================================
 
-This is what ``ksw_top`` shows at its ports and registers. ``N`` stands for
-``NUM_LANES``, which is 6 (7 and 8 are accepted by the RTL). At six lanes the
-block has six 64-bit key streams on ``key_data[383:0]``, six 64-bit result
-streams on ``result_data[383:0]``, 12 moduli (11 primes of Q and P), DIGITS
-from 1 to 11, 29 scan chains and an ID of 0x4B53_0106. The arithmetic that the
-results follow is in the specification (doc/spec.rst, section Arithmetic).
+This is what ``ksw_top`` and its eight-lane derivative ``ksw_top8`` show at
+their ports and registers. The two differ only in ``N``, which stands for
+``NUM_LANES``: 6 in ``ksw_top`` and 8 in ``ksw_top8`` (the RTL also accepts 7).
+Where a width or a range depends on it, the tables give the value for
+``ksw_top`` and then for ``ksw_top8``, as in 6 / 8. So ``ksw_top`` has 12
+moduli (11 primes of Q and P) and ``ksw_top8`` has 16 (15 primes and P). The
+arithmetic that the results follow is in the specification (doc/spec.rst,
+section Arithmetic).
 
 Ports
 -----
 
-=====================  ====  ========  =========  =====================================
-port                   dir   width     clock      use
-=====================  ====  ========  =========  =====================================
-core_clk               in    1                    1.0 GHz
-apb_clk                in    1                    100 MHz, asynchronous to core_clk
-core_rst_n             in    1         async      core domain reset, active low
-apb_rst_n              in    1         async      APB domain reset, active low
-digit_valid            in    1         core_clk   digit stream
-digit_ready            out   1         core_clk
-digit_data             in    32        core_clk   one digit coefficient, signed
-key_valid              in    N         core_clk   key stream, one per lane
-key_ready              out   N         core_clk
-key_data               in    64·N      core_clk   lane n on bits 64n+63 to 64n
-result_valid           out   N         core_clk   result stream, one per lane
-result_ready           in    N         core_clk
-result_data            out   64·N      core_clk   lane n on bits 64n+63 to 64n
-apb_psel               in    1         apb_clk    APB4 slave
-apb_penable            in    1         apb_clk
-apb_pwrite             in    1         apb_clk
-apb_paddr              in    12        apb_clk
-apb_pwdata             in    32        apb_clk
-apb_pstrb              in    4         apb_clk
-apb_pprot              in    3         apb_clk    ignored
-apb_prdata             out   32        apb_clk
-apb_pready             out   1         apb_clk
-apb_pslverr            out   1         apb_clk
-scan_en                in    1                    shift enable, 0 in functional mode
-test_mode              in    1                    1 in test modes, 0 in functional mode
-scan_in                in    4·N+5                chain inputs
-scan_out               out   4·N+5                chain outputs
-=====================  ====  ========  =========  =====================================
+============  ===  ================  ========  =====================================
+port          dir  width             clock     use
+============  ===  ================  ========  =====================================
+core_clk      in   1                           1.0 GHz
+apb_clk       in   1                           100 MHz, asynchronous to core_clk
+core_rst_n    in   1                 async     core domain reset, active low
+apb_rst_n     in   1                 async     APB domain reset, active low
+digit_valid   in   1                 core_clk  digit stream
+digit_ready   out  1                 core_clk
+digit_data    in   32                core_clk  one digit coefficient, signed
+key_valid     in   N (6 / 8)         core_clk  key stream, one per lane
+key_ready     out  N (6 / 8)         core_clk
+key_data      in   64·N (384 / 512)  core_clk  lane n on bits 64n+63 to 64n
+result_valid  out  N (6 / 8)         core_clk  result stream, one per lane
+result_ready  in   N (6 / 8)         core_clk
+result_data   out  64·N (384 / 512)  core_clk  lane n on bits 64n+63 to 64n
+apb_psel      in   1                 apb_clk   APB4 slave
+apb_penable   in   1                 apb_clk
+apb_pwrite    in   1                 apb_clk
+apb_paddr     in   12                apb_clk
+apb_pwdata    in   32                apb_clk
+apb_pstrb     in   4                 apb_clk
+apb_pprot     in   3                 apb_clk   ignored
+apb_prdata    out  32                apb_clk
+apb_pready    out  1                 apb_clk
+apb_pslverr   out  1                 apb_clk
+scan_en       in   1                           shift enable, 0 in functional mode
+test_mode     in   1                           1 in test modes, 0 in functional mode
+scan_in       in   4·N+5 (29 / 37)             chain inputs
+scan_out      out  4·N+5 (29 / 37)             chain outputs
+============  ===  ================  ========  =====================================
 
 Scan chains 4n to 4n+3 lie in lane ``n``, chains 4N to 4N+3 in the top's
 core_clk domain and chain 4N+4 in its apb_clk domain.
@@ -108,20 +110,20 @@ ignored. An access that ends with PSLVERR has no effect, and its read data is
 Registers
 ~~~~~~~~~
 
-===========  =====================  ======  ===========  ======================================
-offset       name                   access  reset        content
-===========  =====================  ======  ===========  ======================================
-0x000        ID                     RO      0x4B53_01NN  [7:0] NUM_LANES, [15:8] 1, [31:16] 0x4B53
-0x004        CTRL                   WO      0            [0] START: 1 starts a run; reads 0
-0x008        STATUS                 RO/W1C  0            [0] BUSY (RO), [1] DONE (write 1 clears)
-0x00C        DIGITS                 RW      1            [3:0] digits per tile, 1 to 2N-1
-0x010        TILES                  RW      1            [15:0] tiles per run, 1 to 65535
-0x014        T                      RW      0            [19:0] t
-0x018        TINV                   RW      0            [27:0] t^-1·R^2 mod P
-0x100+16k    Q(k)                   RW      0            [27:0] q of modulus k
-0x104+16k    QINV(k)                RW      0            [27:0] -q^-1 mod 2^28
-0x108+16k    PINV(k)                RW      0            [27:0] P^-1·R^2 mod q
-===========  =====================  ======  ===========  ======================================
+=========  =======  ======  =========================  ==============================================
+offset     name     access  reset                      content
+=========  =======  ======  =========================  ==============================================
+0x000      ID       RO      0x4B53_0106 / 0x4B53_0108  [7:0] NUM_LANES, [15:8] 1, [31:16] 0x4B53
+0x004      CTRL     WO      0                          [0] START: 1 starts a run; reads 0
+0x008      STATUS   RO/W1C  0                          [0] BUSY (RO), [1] DONE (write 1 clears)
+0x00C      DIGITS   RW      1                          [3:0] digits per tile, 1 to 2N-1 (11 / 15)
+0x010      TILES    RW      1                          [15:0] tiles per run, 1 to 65535
+0x014      T        RW      0                          [19:0] t
+0x018      TINV     RW      0                          [27:0] t^-1·R^2 mod P
+0x100+16k  Q(k)     RW      0                          [27:0] q of modulus k, k = 0 to 2N-1 (11 / 15)
+0x104+16k  QINV(k)  RW      0                          [27:0] -q^-1 mod 2^28
+0x108+16k  PINV(k)  RW      0                          [27:0] P^-1·R^2 mod q
+=========  =======  ======  =========================  ==============================================
 
 Modulus ``k`` is lane ``k/2``'s modulus ``a`` for even ``k`` and ``b`` for odd
 ``k``, for ``k`` from 0 to 2N-1. Modulus 1 is P. Write data above a register's

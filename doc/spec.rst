@@ -8,7 +8,8 @@ accumulates over the digits, and then divides by the special prime P
 The block is one top level, ``ksw_top``, that holds ``NUM_LANES`` copies of one
 hardened lane partition, ``ksw_lane``. ``NUM_LANES`` is 6, the count that the
 sizing rule gives (see `Size`_), and the RTL also builds with 7 or 8. The
-clock is ``core_clk`` at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The
+eight-lane derivative ``ksw_top8`` is built from the same RTL (see
+`Eight-lane derivative`_). The clock is ``core_clk`` at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The
 ports, registers and transfer rules are given in the interface
 document (doc/interface.rst). This document gives the arithmetic, the
 schedule, the units and their latencies, the resets, the test logic, and the
@@ -607,8 +608,8 @@ it. The model's own tests (``make test-model``) compare the Montgomery steps
 with plain modular arithmetic, and every result word with (x - δ)·P^-1 mod q
 and δ's two congruences.
 
-The self-checking testbench (tb/ksw_tb.sv) drives ``ksw_top`` at six lanes
-from this specification and the interface document, and never looks inside
+The self-checking testbench (tb/ksw_tb.sv) drives ``ksw_top`` at six lanes,
+or ``ksw_top8`` at eight (see `Eight-lane derivative`_), from this specification and the interface document, and never looks inside
 the design. It compares every result word, mod-down results included, with
 the model's word for that lane, tile, coefficient and modulus, and checks the
 stream and APB rules at every port. A run also fails on any assertion in the
@@ -713,3 +714,86 @@ branches) runs in the landing checks from this freeze on.
      - The top's gate-level simulation failed: from a random start,
        no_reducer_conflict fired in a lane before the top's registered reset
        tree had reset that lane.
+   * - ksw_top.sv
+     - With the define ``KSW_TOP8`` the module is ``ksw_top8``, with
+       ``NUM_LANES`` default 8
+     - The eight-lane derivative (see `Eight-lane derivative`_). Without the
+       define the source reads as before, so the six-lane netlist is
+       unchanged.
+
+Eight-lane derivative
+---------------------
+
+``ksw_top8`` is a second top level with eight lanes, the count that the
+requirements plan, built from the same RTL around the same hardened
+``ksw_lane``. Everything above holds for it with ``NUM_LANES`` = 8. Lane ``n``
+owns the moduli ``k = 2n`` and ``2n+1``, so ``k`` runs from 0 to 15 and the
+modulus chain is 15 primes and P, and DIGITS takes 1 to 15.
+
+Selection
+~~~~~~~~~
+
+The define ``KSW_TOP8`` selects the derivative. With it, rtl/ksw_top.sv
+declares ``module ksw_top8`` with ``NUM_LANES`` = 8, and without it the same
+file declares the released six-lane ``ksw_top``. No other RTL file reads the
+define, since every size that depends on the lane count follows from
+``NUM_LANES``. We use a define, not a parameter override of ``ksw_top``,
+because the derivative needs a module of its own name, so that its netlist,
+views and sign-off never mix with the six-lane block's, and because the
+sign-off bench may not override parameters. The derivative's design file
+(designs/ksw_top8.json) sets the define for the RTL and for the bench.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports and registers are those of ``ksw_top`` at eight lanes, and the
+interface document gives each width and range for both tops. There are eight
+key streams and eight result streams, on ``key_data[511:0]`` and
+``result_data[511:0]``. ID reads 0x4B53_0108, and Q, QINV and PINV are there
+for k = 0 to 15 (offsets 0x100 to 0x1F8). The 37 scan
+chains are four in each lane, four on core_clk in the top and one on apb_clk
+in the top.
+
+Verification at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model, the cases, the bench and the RTL tests run at eight lanes on
+``ksw_top8``, with the define set:
+
+================  =========================================================
+item              at eight lanes
+================  =========================================================
+cases             tests/cases/top8: workload (15 digits over 2 tiles),
+                  small, digits1, digits4 and extremes at 16 moduli, written
+                  by model/gen_cases.py from the six-lane cases' seeds and
+                  checked by ``make test-model``
+bench             the twelve runs of `Verification`_ on those cases
+                  (designs/ksw_top8.json, ``make test-bench8``)
+RTL tests         ``make test-rtl8``: ``corr_align_tb``, ``workload_tb`` and
+                  ``reset_tb`` on ``ksw_top8``, and ``lanes8_tb``
+four-state        ``make test-xcheck8``
+================  =========================================================
+
+In the derivative's sign-off bench check (``signoff run
+signoff/ksw_top8.toml --only bench``), the workload run gives ``FIGURE
+digit_tile_cycles 256`` and a tile period of 4,122 cycles (256·16 + 26). In ``make
+test-rtl8`` the correction term reaches the subtract register 7 cycles after
+the correction unit's output register in all eight lanes, and ``reset_tb``
+finds all eight lanes entering and leaving reset on the same edges as the six
+lanes of ``ksw_top``.
+
+Every run except ``workload``, ``apb_reset`` and ``core_reset_apb`` passes
+``+config_period_ns=5``, which runs core_clk at 5 ns while the bench writes a
+case's constants or reads the whole register file back. The simulator spends
+as long on an idle core cycle as on a busy one, and at eight lanes those
+cycles made up about a third of the twelve runs' 53 s, against the 40 s that
+sign-off allows for a bench. With the option the runs take about 37 s. Every
+other access, and every access of ``workload``, ``apb_reset`` and
+``core_reset_apb``, still crosses at the functional clock ratio.
+
+Freeze
+~~~~~~
+
+The derivative is frozen with the six-lane RTL. Its source is the RTL of
+`RTL freeze`_ with the changes listed there, the define among them, so a later
+change to rtl/ is a change to both tops and needs the rebuild of both.
