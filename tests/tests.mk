@@ -38,6 +38,7 @@ test-xcheck8:
 signoff-function:
 	signoff run signoff/ksw_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF_OUT)/ksw_top
 	signoff run signoff/ksw_lane.toml --only lock,design,bench,coverage -j 4 --out $(CI_SIGNOFF_OUT)/ksw_lane
+	signoff run signoff/ksw_top8.toml --only lock,design,bench -j 4 --out $(CI_SIGNOFF_OUT)/ksw_top8
 
 # constraints and taps before routing, on the placed lane and the top netlist
 signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v
