@@ -97,7 +97,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/ksw_top8.func.sdc"
+   "constraints/ksw_top.func.sdc"
   ]
  },
  "goal": null,

@@ -1,4 +1,4 @@
-include = "signoff/ksw_top8.limits.toml"
+include = ["signoff/ksw_top8.limits.toml", "signoff/ksw_top8.power.toml"]
 design = "designs/ksw_top8.json"
 patience = 4
 
@@ -9,11 +9,11 @@ gds = "build/ksw_top8/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ksw_top8.func.sdc"]
+sdc = ["constraints/ksw_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ksw_top8.shift.sdc"]
+sdc = ["constraints/ksw_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
