@@ -202,6 +202,68 @@ against the budgets.
      - bench ``result_hold``: every result stream held through a whole
        mod-down pass, with each lane's ``no_overflow`` assertion armed
 
+Review of the eight-lane derivative
+-----------------------------------
+
+A second top level, ``ksw_top8``, with eight lanes on the released lane,
+was added to the plan, and the changed plan was reviewed again against the
+budgets. The stack height, die, spine width, key pin span, east channel
+loads, chain count, correction path and power total held when recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - The plan expected 36,000 top cells against the planned size of
+       31,000. Synthesis may reach 1.5 times the planned size (46,500), so
+       the expected 34,500 passes that bar, but the top is over its planned
+       size, as the six-lane top is at 31,425.
+     - low as the bar stands
+     - The plan gives the expected synthesized and routed counts. The
+       project lists the planned size against the requirements' estimate
+       with its cause, reports the repair per class, and orders the top's
+       chains by clock leaf and place.
+     - the derivative's synthesis count per unit (34,696 cells, run 35,
+       runs/top8-placement.rst) and its pending row
+   * - R15
+     - The six-lane feed points spread over the 505 um die each serve 1.63
+       times the area, so a bump beside a lane carries about 1.6 times the
+       current and the drop comes to about 2.7%, over the top's 2%.
+     - medium
+     - The bump pitch stays at 50 um a rail, so the larger die has 100 VDD
+       and 100 VSS bumps against 64 and 49. The specification derives the
+       drop from the current per bump over a lane.
+     - feed points written from the derivative's grid stage
+       (signoff/ksw_top8.power.toml); the derivative's top sign-off IR check
+       is not run yet
+   * - R16
+     - Each tap's branches to its lanes' clock pins at the spine edges grow
+       from 20.5 to 75.6 um, so the furthest lane pin is about 233 um
+       further from the entry, not 180 um, and the lane pins come to about
+       296 to 326 ps against the 330 ps split.
+     - low
+     - The derivative allows 350 ps at the lane pins, matched within 20 ps,
+       so that 350 + 225 = 575 ps stays under 595 ps. The lane pin check
+       takes the derivative's bound from its settings.
+     - the derivative's lane pin check and flat timing (insertion and skew
+       at SS); not run yet on a routed derivative
+   * - R17
+     - 9,000 um2 at a density of 0.5 over the 480.46 um stack needs 37.5 um
+       of spine, not 19 um. The conclusion stands, since the square gives
+       151 um.
+     - low
+     - The figure is corrected in the specification, and the top's logic is
+       placed by data flow inside the spine rather than over it.
+     - the derivative's floorplan log (spine at least 37.13 um for 9,000
+       um2, 50.69 um for the key pins, 150.9 um drawn) and placement
+       picture, run 36
+
 Runs against the findings
 -------------------------
 

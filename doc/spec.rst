@@ -791,6 +791,87 @@ sign-off allows for a bench. With the option the runs take about 37 s. Every
 other access, and every access of ``workload``, ``apb_reset`` and
 ``core_reset_apb``, still crosses at the functional clock ratio.
 
+Floorplan at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative uses the six-lane top's floorplan script with eight lanes in
+two columns of four, west column mirrored, the same row pitch and the same
+lane origins on the 0.192 um grid. The die is set by the height of the lane
+stack:
+
+.. code-block:: text
+
+   stack       = 3 x 123.072 + 111.24                = 480.46 um
+   die         >= 2 x 9.99 + 4.32 + 480.46            = 504.76, 504.90 um on the row grid
+   west lanes  at x = 10.176, east lanes at x = 327.936, spine 150.900 um
+   lane rows   at y = 14.400 + 123.072 n, channel 11.832 um
+   cells       = 9,000 / 0.5 / (480.46 + 4.32)        = 37.13 um of spine
+   key pins    = 528 x 2 x 0.048                      = 50.69 um of spine
+
+So the spine is about three times as wide as the key pins need and four
+times as wide as the cells need. The top's logic is placed by data flow
+inside it rather than spread over it. The key slices stand under their pins
+at the north end, the result edge slices along the spine's east side level
+with their channels, and APB and the reset logic at the south end, as in
+the six-lane top. The correction unit, the sequencer, the register file, the
+digit input and the broadcast root (all of the broadcast but its row
+registers) are drawn to the middle channel, between rows 1 and 2, where the
+digit enters from the west and from where every row is at most two row
+pitches away. Left to itself, global placement put them beside lane 0 at the
+south end, 370 um from the north row (runs/top8-placement.rst). The
+placement script fixes their registers in a box of the spine around that
+channel, 123.7 um wide and sized for 55% density, with 25 um left free along
+the east side for the result edge slices. The box takes the registers'
+places from a first global placement, scaled into it, and a second global
+placement then draws the gates to them. A placement region would be the
+direct way, but with the lanes placed the global placer finds no free area in
+one. The digit enters through the channel between rows 1 and 2, and the
+results leave through the three east channels, lanes 0 to 2, 3 and 4, and 5
+to 7, each stream whole in one channel.
+
+Power at eight lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The grid and the bump pitch are the six-lane top's, so the larger die gets
+more bumps, 100 VDD and 100 VSS against 64 and 49, and a bump over a lane
+feeds the same area of lane as before. The array is centred on the die, and
+on the 504.90 um die its outer straps would stand 0.04 um outside the core,
+where the grid ends, so the feed points there are left out
+(signoff/ksw_top8.power.toml, written from the grid stage by ``make
+top8-power``, 1,682 points). The drop over a lane follows from the current
+that one bump carries. A lane draws 50.5 mW over 18,562 um2 (run 33), so a
+bump's 50 x 50 um of lane draws about 6.8 mW, 10.8 mA at 0.63 V, the same as
+in the six-lane top, whose drop came to 1.66% against the top's 2% share.
+Spreading the six-lane array over the larger die instead would give each
+bump about 1.6 times the area and the current, and about 2.7% of drop.
+
+Clocking at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk enters at the south-west corner and runs along the south band and
+up the spine as in the six-lane top, to a root midway between rows 1 and 2.
+From there a branch runs a row pitch north and one south to a buffer midway
+between the two rows of its half, and each of those drives half a pitch on
+to its two row taps. The four taps are therefore the same wire length and
+the same number of buffers from the port. Each tap's runs to its two lanes'
+clock pins at the spine edges are 75.6 um long instead of 20.5 um, and the
+furthest lane pin is about 233 um further from the entry than in the
+six-lane top. The lane pins are therefore allowed up to 350 ps, matched
+within 20 ps, so that 350 + 225 = 575 ps of insertion stays under 595 ps.
+The other budgets of `Clocking`_ stand.
+
+Size at eight lanes
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's top synthesizes to 34,696 cells (run 35), 3,271 more than
+the six-lane top, for two more key pipes (633 cells each) and result slices
+(632 each), four more moduli of constants in the register file (3,697
+against 3,275 at six lanes) and the fourth broadcast row. The correction unit
+(17,324 cells) is the same. With eight lanes of 53,141 cells the block comes
+to about 460,000 synthesized cells and 32 SRAMs, against the requirements'
+estimate of about 232,000 for eight lanes. The top is over its planned size
+of 31,000 cells, as the six-lane top is, and the pending list says so.
+
 Freeze
 ~~~~~~
 

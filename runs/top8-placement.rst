@@ -1,0 +1,110 @@
+Eight-lane derivative: synthesis, floorplan and placement
+=========================================================
+
+The derivative ``ksw_top8`` runs the six-lane top's stages with eight lanes
+(``make top8-STAGE``, flow/ksw_top8). Run 35 took it from synthesis through
+placement on interim lane views, written from the lane's placement of run
+34, so that the floorplan and the placement could be judged before the lane
+was routed. Run 36 placed it again on run 34's final lane views. Both ran at
+6 and 8 threads beside run 34, so their run times are long and are not the
+pinned build's.
+
+Synthesis
+---------
+
+Run 35's synthesis gives 34,696 cells, against 31,425 for the six-lane top
+(flow/ksw_top8/synth.tcl, build/ksw_top8/1_synth_units.txt):
+
+==============  ======  =========
+unit            cells   area um2
+==============  ======  =========
+u_corr          17,324  2,105.3
+u_regs           3,697    682.7
+u_bcast          1,303    205.0
+u_seq              982    130.7
+u_digit            781    134.4
+u_apb              436     62.5
+u_reset             31      4.9
+g_key, each        633    103.1
+g_result, each     632     97.4
+total           34,696  4,931.9
+==============  ======  =========
+
+This is under the bar of 1.5 times the planned 31,000 (46,500), and over the
+planned size itself, as the six-lane top is (signoff/pending).
+
+Floorplan
+---------
+
+The floorplan script needs no change for eight lanes::
+
+   floorplan: spine at least 37.13 um for 9000 um2 of cells, 50.69 um for 528 key pins
+   floorplan: die 504.900 um square, spine 150.900 um, channels 11.832 um
+
+The grid stage writes 1,800 feed points for 100 VDD and 100 VSS bumps. On
+this die the outermost M9 straps of the edge pads would stand 0.04 um
+outside the core, where the grid ends, so the 118 points on them are left
+out (flow/ksw_top/pdn.tcl), and signoff/ksw_top8.power.toml holds 1,682.
+
+Placement by data flow
+----------------------
+
+Left to itself, timing-driven global placement put the correction unit, the
+sequencer and the register file at the south end of the spine beside lane 0
+and the APB pins (registers of u_corr at y = 41 to 104 um, u_seq 69 to 250,
+u_regs 39 to 69). The correction broadcast then runs 370 um to the north
+row. The key slices stood under their pins, the result edge slices along the
+east side and the digit input at the middle channel, as planned. Worst
+setup at SS was +5.9 ps inside the correction unit.
+
+A placement region around the middle channel did not work: with the lanes
+placed, the placer finds no free area in it::
+
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0200.
+
+and its overflow stayed at 1.03 for 2,000 iterations, so the run was
+stopped. The units are drawn there instead by their registers
+(flow/ksw_top/middle_units.tcl): the first global placement's places of the
+units' cells are scaled into a box around the channel, made legal, the
+registers are fixed, and a second global placement draws the gates to them.
+For that the derivative's netlist names every gate by its unit
+(flow/ksw_top8/synth.tcl). The first try then failed legalisation
+(DPL-0036, 800 cells at x = -400 to 0 um): result_edge.tcl now found the
+edge slices' gates by name and stepped every one of them 1.5 um further west
+on the row of result_valid. It takes only named registers again, and the
+gates follow them as they did before::
+
+   place: 22795 middle unit cells, 3444 um2, in 123.74 x 50.60 um at (178.12, 229.33), 3796 registers fixed
+
+Run 36, on the final lane views, placed the units as planned:
+
+=========  =================  ==================
+unit       x (um), 10 to 90%  y (um), 10 to 90%
+=========  =================  ==================
+u_corr     196 to 292         217 to 258
+u_regs     222 to 270         224 to 240
+u_seq      186 to 211         235 to 270
+u_digit    181 to 193         271 to 289
+u_bcast    179 to 188         198 to 310
+u_apb      206 to 246          12 to  19
+=========  =================  ==================
+
+.. image:: img/ksw_top8_place.png
+
+From the flow's own placement reports, before the tree (the middle-unit try
+of run 35 kept no cell count):
+
+==================  =============  ====================  ========
+figure              run 35, as is  run 35, middle units  run 36
+==================  =============  ====================  ========
+setup, SS           +5.9 ps        +5.3 ps               +1.0 ps
+hold, FF            +2.9 ps        +2.3 ps               -5.0 ps
+cells, taps incl.   43,303                               43,728
+SLVT cells          91                                   34
+==================  =============  ====================  ========
+
+The worst setup path in run 36 is ``u_regs.plain_t[7]`` to
+``u_corr.partial[1][28]`` (+1.0 ps), the same path that binds the six-lane
+top. The hold misses are lane outputs into the result pipes' lane slices,
+which the tree stage repairs.
