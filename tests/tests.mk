@@ -48,6 +48,13 @@ signoff-early: $(LANE)/4_place.odb $(BUILD)/ksw_top/1_synth.v top8-synth
 	signoff run signoff/ksw_top8.toml --early $(BUILD)/ksw_top8/1_synth.v --out $(CI_SIGNOFF_OUT)/ksw_top8.early
 
 # everything a landing needs, in two chains that .ci/run starts side by side
+# The flow chain runs the lane's placement and both tops' synthesis side by
+# side.
 ci-function: test signoff-function
-ci-flow: lane-place check-floorplan check-withdrawn signoff-early
+
+ci-flow:
+	$(MAKE) kit
+	$(MAKE) -j 3 lane-place top-synth top8-synth
+	$(MAKE) check-floorplan check-withdrawn signoff-early
+
 ci: ci-function ci-flow

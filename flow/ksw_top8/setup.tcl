@@ -23,3 +23,11 @@ set middle_units {u_corr.* u_seq.* u_regs.* u_digit.* u_bcast.*}
 set middle_exclude {u_bcast.g_row*}
 set middle_density 0.55
 set middle_east_reserve 25.0
+
+# Clock trunk repeaters at most 125 um apart. The trunk's runs along the band
+# and up the spine are 242 and 245 um here, against about 187 and 178 um in
+# the six-lane top, and with one repeater each the placement estimate put
+# the lane pins at 440 ps (run 36). A wire's own delay grows with the square
+# of its length, and on M5 the best spacing for a BUFx16f comes to about
+# 100 um, so each run gets two.
+set clock_repeat_distance 125.0

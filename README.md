@@ -64,6 +64,39 @@ are listed in the specification (RTL freeze): the APB read data path, the
 lane count (six, by the sizing rule) and the lane's checks armed after a
 reset (simulation only).
 
+## Eight-lane derivative `ksw_top8`
+
+`ksw_top8` is the same RTL with eight lanes (the define `KSW_TOP8`), the
+count that the requirements plan: 32 SRAMs, eight 64-bit key and result
+streams and 15 primes and P, on the same `ksw_lane` database and views. It
+is **not signed off**. Its function side passes the sign-off groups that
+need only the sources, and its layout has been taken through placement, the
+clock tree and global routing on run 34's lane (runs/top8-placement.rst).
+No detailed route, sign-off run or own check on a routed derivative has
+been made yet. The six-lane block is unchanged by it: its synthesis
+netlists of both levels, its floorplan, grid and placement databases,
+rebuilt at commit 0112b09, are byte-identical to run 34's.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| digit tile cycles | 256 | 256 | `signoff run signoff/ksw_top8.toml --only bench`, 0112b09 |
+| tile period, 15 digits | | 4,122 cycles | same run |
+| correction term | at most 8, equal in all lanes | 7 in all eight lanes | `make test-rtl8` `corr_align_tb`, 5010d4c |
+| coverage, lines / branches | 90% / 90% | 100% / 100% | sign-off function groups, cd37d10 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | same run |
+| cells, top | planned 31,000, synthesis at most 46,500 | 34,696 synthesized | run 35 |
+| die, spine, channels | square, 12 um | 504.90 um square, spine 150.90 um, 11.832 um | run 35 floorplan |
+| setup / hold after the tree | 0 ps | -1.1 ps SS / +2.1 ps FF, estimated wires | run 36 |
+| hold repair at the tree | | 6,494 buffers on 3,157 endpoints | run 36 |
+| lanes' mean register arrival | | 604.2 ps, placement estimate | run 36 |
+| SLVT share after the tree | at most 28% | 4.2% of the top's cells | run 36 |
+| sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
+
+`make top8-STAGE` runs one stage of the derivative in build/ksw_top8 (after
+`make lane-views`), and `make signoff-ksw_top8` is its whole sign-off run
+from a clean checkout, with the lane's sign-off and the own checks at eight
+lanes. That run has not been made.
+
 ## Hand-off
 
 | item | where |
