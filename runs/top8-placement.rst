@@ -1,11 +1,12 @@
-Eight-lane derivative: synthesis, floorplan and placement
-=========================================================
+Eight-lane derivative: synthesis, floorplan, placement, tree and global route
+=============================================================================
 
 The derivative ``ksw_top8`` runs the six-lane top's stages with eight lanes
 (``make top8-STAGE``, flow/ksw_top8). Run 35 took it from synthesis through
 placement on interim lane views, written from the lane's placement of run
 34, so that the floorplan and the placement could be judged before the lane
-was routed. Run 36 placed it again on run 34's final lane views. Both ran at
+was routed. Run 36 placed it again on run 34's final lane views, built its
+tree and routed it globally. Both ran at
 6 and 8 threads beside run 34, so their run times are long and are not the
 pinned build's.
 
@@ -108,3 +109,54 @@ The worst setup path in run 36 is ``u_regs.plain_t[7]`` to
 ``u_corr.partial[1][28]`` (+1.0 ps), the same path that binds the six-lane
 top. The hold misses are lane outputs into the result pipes' lane slices,
 which the tree stage repairs.
+
+Clock tree
+----------
+
+The first tree of run 36, with the six-lane top's trunk repeaters at most
+250 um apart, put the lanes' mean register arrival at 637.4 ps at the
+placement estimate (six-lane top, run 34: 510.8 ps). The trunk's run along
+the south band is 242 um and its run up the spine 245 um, each on one
+repeater, and a wire's own delay grows with the square of its length. With
+the repeaters at most 125 um apart in the derivative (flow/ksw_top8/setup.tcl)
+each run has two, and the stage was run again::
+
+   top registers on core_clk: 714 leaves, 822 delay buffers, 589.0 to 664.7 ps against the lanes' mean 604.2 ps
+   port register leaves: 68, latest 600.0 ps against the mean 604.2 ps
+
+That mean is still 93 ps over the six-lane top's at the same stage. The
+six-lane top's lane pins came out 26% under their placement estimate once
+routed and extracted (run 34), which would put the derivative's at about
+300 ps against its 350 ps, but that has not been measured. The hold repair
+of the tree stage inserted 6,494 buffers on 3,157 endpoints (six-lane top,
+run 34: 5,001 on 3,323). The top's chains are stitched by location and not
+yet ordered by clock leaf, as the lane's are, which is the planned cure for
+most of them. After the stage, setup is -1.1 ps at SS and hold +2.1 ps at FF.
+
+Global route
+------------
+
+Global routing has no overflow, with 8.3% of the tracks used::
+
+   Total         15811962       1318511            8.34%             0 /  0 /  0
+
+The repair on global-route wires leaves setup at -23.5 ps at SS (total
+-49.7 ps) and hold at -5.8 ps at FF (total -10.0 ps), so the derivative was
+not routed in detail. The setup misses run from the register file's copy of
+P (``u_regs.modulus_p[1]``) into the correction unit's centring compare
+(``u_corr.centred[25]``). The logic fits the period; the launch register's
+clock arrives at 689.0 ps and the capture register's at 566.7 ps, 122 ps
+apart. The hold misses are scan pairs of the correction broadcast's row
+registers (``u_bcast.lane_corr_data[473]`` to ``[474]``). Both classes are
+clock placement, the top's register leaves spreading over about 120 ps, and
+are the next work, ahead of detailed routing:
+
+=========================  ==========  =========  ==========
+figure                     tree stage  global     six-lane top
+                                       route      run 34, global route
+=========================  ==========  =========  ==========
+setup, SS                  -1.1 ps     -23.5 ps   +8.6 ps
+hold, FF                   +2.1 ps     -5.8 ps    +0.9 ps
+overflow                               0          0
+SLVT cells                 2,185       2,329      2,925
+=========================  ==========  =========  ==========

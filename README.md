@@ -72,8 +72,9 @@ streams and 15 primes and P, on the same `ksw_lane` database and views. It
 is **not signed off**. Its function side passes the sign-off groups that
 need only the sources, and its layout has been taken through placement, the
 clock tree and global routing on run 34's lane (runs/top8-placement.rst).
-No detailed route, sign-off run or own check on a routed derivative has
-been made yet. The six-lane block is unchanged by it: its synthesis
+Global routing leaves setup and hold misses that come from the spread of the
+top's register clock leaves (about 120 ps), so no detailed route, sign-off
+run or own check on a routed derivative has been made yet. The six-lane block is unchanged by it: its synthesis
 netlists of both levels, its floorplan, grid and placement databases,
 rebuilt at commit 0112b09, are byte-identical to run 34's.
 
@@ -90,6 +91,7 @@ rebuilt at commit 0112b09, are byte-identical to run 34's.
 | hold repair at the tree | | 6,494 buffers on 3,157 endpoints | run 36 |
 | lanes' mean register arrival | | 604.2 ps, placement estimate | run 36 |
 | SLVT share after the tree | at most 28% | 4.2% of the top's cells | run 36 |
+| global route: overflow, setup / hold | 0, 0 ps | 0; -23.5 ps SS / -5.8 ps FF, estimated wires | run 36 |
 | sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
 
 `make top8-STAGE` runs one stage of the derivative in build/ksw_top8 (after
