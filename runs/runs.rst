@@ -351,3 +351,23 @@ sign-off run.
      - 0
      - top 395.01 um square, 6,145 um2 cells; SIGNOFF PASS at both levels, own checks 11 of 11
      - top-closure.rst
+   * - 35
+     - ksw_top8
+     - synthesis, floorplan and placement on interim lane views (run 34's lane placement), as is and with the middle units
+     - +5.9, +5.3
+     - 0
+     - +2.9, +2.3
+     -
+     -
+     - 34,696 cells synthesized; 504.90 um square, spine 150.90 um
+     - top8-placement.rst
+   * - 36
+     - ksw_top8
+     - placement, tree and global route on run 34's final lane views
+     - -23.5
+     - -49.7
+     - -5.8
+     - 0
+     -
+     - 53,180 cells after global route, 4.4% SLVT
+     - top8-placement.rst
