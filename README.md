@@ -74,9 +74,10 @@ need only the sources, and its layout has been taken through placement, the
 clock tree and global routing on run 34's lane (runs/top8-placement.rst).
 Global routing leaves setup and hold misses that come from the spread of the
 top's register clock leaves (about 120 ps), so no detailed route, sign-off
-run or own check on a routed derivative has been made yet. The six-lane block is unchanged by it: its synthesis
-netlists of both levels, its floorplan, grid and placement databases,
-rebuilt at commit 0112b09, are byte-identical to run 34's.
+run or own check on a routed derivative has been made yet. The six-lane
+block is unchanged by it: its synthesis netlists of both levels, its
+floorplan, grid and placement databases, rebuilt at commit 0112b09, are
+byte-identical to run 34's.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
