@@ -160,3 +160,26 @@ hold, FF                   +2.1 ps     -5.8 ps    +0.9 ps
 overflow                               0          0
 SLVT cells                 2,185       2,329      2,925
 =========================  ==========  =========  ==========
+
+The six-lane block unchanged
+----------------------------
+
+The derivative changes files that the six-lane build reads (rtl/ksw_top.sv,
+flow/ksw_top/ and flow/check/), so the six-lane top was built again at
+commit 0112b09 from run 34's kit and lane (``make top-place``, and ``make
+lane-synth`` for the lane's netlist) and compared byte for byte with run 34,
+which built the release 1.1 inputs:
+
+==========================================  =========
+file                                        identical
+==========================================  =========
+ksw_lane 1_synth.v                          yes
+ksw_top 1_synth.v                           yes
+ksw_top 2_floorplan.odb, 3_pdn.odb          yes
+ksw_top reports/power_sources.toml          yes
+ksw_top 4_place.odb                         yes
+==========================================  =========
+
+The tree stage of that rebuild was stopped for run time and not compared.
+The six-lane trunk takes its own branch of the clock script, unchanged but
+for the switch around it.
