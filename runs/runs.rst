@@ -351,6 +351,26 @@ sign-off run.
      - 0
      - top 395.01 um square, 6,145 um2 cells; SIGNOFF PASS at both levels, own checks 11 of 11
      - top-closure.rst
+   * - 35
+     - ksw_top8
+     - synthesis, floorplan and placement on interim lane views (run 34's lane placement), as is and with the middle units
+     - +5.9, +5.3
+     - 0
+     - +2.9, +2.3
+     -
+     -
+     - 34,696 cells synthesized; 504.90 um square, spine 150.90 um
+     - top8-placement.rst
+   * - 36
+     - ksw_top8
+     - placement, tree and global route on run 34's final lane views
+     - -23.5
+     - -49.7
+     - -5.8
+     - 0
+     -
+     - 53,180 cells after global route, 4.4% SLVT
+     - top8-placement.rst
 
 Layout pictures
 ---------------
@@ -366,6 +386,7 @@ ksw_lane_place.png      lane, placed, 166.86 x 111.24 um             34
 ksw_lane_route.png      lane, routed, 166.86 x 111.24 um             22
 ksw_top_place.png       six-lane top, placed, 395.01 um square       34
 ksw_top_route.png       six-lane top, routed, 395.01 um square       33
+ksw_top8_place.png      eight-lane top, placed, 504.90 um square     36
 ======================  ===========================================  ===
 
 The two placement pictures had shown an earlier lane outline and the
