@@ -372,5 +372,5 @@ The two placement pictures had shown an earlier lane outline and the
 eight-lane top (517.05 um square). They were drawn again from run 34's
 placement databases with the placement stages' command, which gave the
 stages' own pictures byte for byte, and scaled with ImageMagick (``convert
--resize 900x``). Run 34's routed lane, drawn the same way, shows the layout
-of ksw_lane_route.png.
+-resize 900x``). The final stages' pictures of run 34's routed lane and top
+show the layouts of ksw_lane_route.png and ksw_top_route.png.
