@@ -116,6 +116,11 @@ if {$role eq "write"} {
 read_spef $::env(VIEW_SPEF)
 set_cmd_units -time ps
 
+# Recovery, removal and clock gating checks are timed, as sign-off times
+# them, so that the reset inputs' bound and the gate enables show at the ports.
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
 # The written file carries our units and the line that names its source.
 if {$role eq "write"} {
     set file [open $resolved.tmp]
