@@ -17,7 +17,8 @@ levels give SIGNOFF PASS in that run.
 The block and its views
 -----------------------
 
-``make views`` builds every level to GDS, writes the abstract views and
+``make views`` builds every level to GDS, writes the abstract views and the
+constraint files, checks the constraint files against the project's own, and
 copies the hand-off set into ``build/views/ksw_top/`` and
 ``build/views/ksw_lane/``. The chip needs both folders, because the top's
 netlist and parasitics hold the lanes as cells.
@@ -44,16 +45,14 @@ netlist and parasitics hold the lanes as cells.
      - ``NAME.spef``
      - one extraction of the routed database
    * - constraints
-     - ``NAME.func.sdc``, ``NAME.shift.sdc``, ``NAME.common.sdc``
-     - the project's constraints, one file per mode and a common file that
-       both source
+     - ``NAME.MODE.CORNER.sdc``, MODE ``func`` or ``shift``, CORNER ``SS``,
+       ``TT`` or ``FF``
+     - the project's constraints of the mode, read on the final database with
+       its extracted parasitics at the corner (see `Constraints`_)
 
 The SRAMs (``fakeram_256x64`` and ``fakeregfile_128x64``) have no layout in
 the kit. They stay empty cells in the GDS, placed by name, and the chip must
-merge their layouts where they exist. The common constraint files source the
-sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, so a timing tool that reads them needs that command
-installed.
+merge their layouts where they exist.
 
 Clocks
 ------
@@ -325,14 +324,92 @@ model replaces it:
 Constraints
 -----------
 
-The top's port budgets are the ones in the table of ports above, each set
-as a maximum delay with a minimum of 0, counted from the mean register
-arrival of its clock (``at_mean_arrival`` in the common file). The scan ports
-get 4 ns on each side in shift mode, since the tester takes 40% of the 10 ns
-period, and the chain outputs get 100 ps in functional mode, where nothing
-reads them but they stay timed. No ``set_multicycle_path`` is used.
+For each level, the integrator loads the constraint file of the mode and
+corner being timed, beside that level's Liberty, netlist and SPEF:
+``ksw_top.func.SS.sdc`` for functional setup at the slow corner,
+``ksw_top.func.FF.sdc`` for hold at the fast one, ``ksw_top.shift.SS.sdc``
+and ``ksw_top.shift.FF.sdc`` for scan shift, and the ``TT`` files at the
+typical corner. The lane's files are named alike. ``make views`` writes each
+file with OpenSTA's ``write_sdc`` after reading the project's constraints of
+that mode (constraints/) on the final database, with its SPEF, the built
+clock tree and the libraries of that one corner, as the sign-off run reads
+them. The files hold plain SDC with the clocks propagated, and source no
+script and call no procedure of ours.
 
-Every exception in the constraint files, with its written reason:
+The top's port budgets are the ones in the table of ports above, each set
+as a maximum delay with a minimum of 0. They count from the mean clock
+arrival at the level's registers. Our constraints find the register clock
+pin nearest that mean at the corner being timed, through a procedure of the
+sign-off command (``at_mean_arrival``), and count every budget of the clock
+from that pin (``-reference_pin``). The hand-off files name the pin that was
+chosen on the release build, run 34, which is the pin that its sign-off run
+chose. The pin differs between corners and is the same in both modes, so
+each corner has its own file. The arrival below is the pin's clock arrival
+in run 34, midway between early and late with the derates, counted from the
+clock's edge at its port, beside the mean over the level's registers.
+
+========  ========  ======  =============================================  ========  ========
+level     clock     corner  reference pin                                  arrival   mean
+========  ========  ======  =============================================  ========  ========
+ksw_top   core_clk  SS      ``u_digit.entry[192]$_DFF_P_/CLK``             408.3 ps  408.3 ps
+ksw_top   core_clk  TT      ``u_bcast.lane_corr_data[427]$_DFF_P_/CLK``    328.2 ps  328.2 ps
+ksw_top   core_clk  FF      ``u_seq.grant_tile[1]$_SDFFE_PP0P_/CLK``       285.6 ps  285.6 ps
+ksw_top   apb_clk   SS      ``u_apb.pwdata_q[6]$_SDFF_PN0_/CLK``           65.6 ps   65.6 ps
+ksw_top   apb_clk   TT      ``u_apb.apb_prdata[24]$_SDFF_PN0_/CLK``        49.5 ps   49.5 ps
+ksw_top   apb_clk   FF      ``u_apb.held_addr[11]$_SDFFE_PN0P_/CLK``       41.0 ps   41.0 ps
+ksw_lane  core_clk  SS      ``u_result_fifo.entry[1698]$_DFF_P_/CLK``      224.1 ps  224.1 ps
+ksw_lane  core_clk  TT      ``u_result_fifo.entry[1316]$_DFF_P_/CLK``      168.4 ps  168.4 ps
+ksw_lane  core_clk  FF      ``u_result_fifo.entry[1408]$_DFF_P_/CLK``      138.5 ps  138.5 ps
+========  ========  ======  =============================================  ========  ========
+
+The scan ports get 4 ns on each side in shift mode, since the tester takes
+40% of the 10 ns period, and the chain outputs get 100 ps in functional
+mode, where nothing reads them but they stay timed. No
+``set_multicycle_path`` is used.
+
+In shift mode every clock gate has its scan enable held at 1. The kit's
+clock gate times its clock arc only while its enables are free, so OpenSTA
+with the kit's Liberty stops the clock at every gate in shift mode and
+leaves the gated registers without a clock (2,431 of the lane's 5,644
+register clock pins in run 34). The sign-off run passes the clock through the gates,
+and so do the sessions of ``make views``, which disconnect the held enable
+pins first. A tool that reads the shift files must pass the clock through
+the gates as well.
+
+``make views`` checks every file. A second session reads the file alone, on
+the same database, parasitics and corner, and its worst setup and hold
+slack and the setup and hold slack at every port must agree with those of
+our constraints within 0.1 ps. A file that does not read cleanly, holds a
+command other than plain SDC or a budget without its reference pin, or
+gives no port slack fails the views, and so does a line of the figures
+that does not parse. In run 34 every file agreed:
+
+========  =====  ======  ===========  ===========  =======================
+level     mode   corner  worst setup  worst hold   ports with a slack
+========  =====  ======  ===========  ===========  =======================
+ksw_top   func   SS      +5.2 ps      +19.5 ps     930 of 980
+ksw_top   func   TT      +154.3 ps    +9.9 ps      930 of 980
+ksw_top   func   FF      +222.5 ps    +3.1 ps      930 of 980
+ksw_top   shift  SS      +609.8 ps    +19.5 ps     930 of 980
+ksw_top   shift  TT      +726.7 ps    +9.9 ps      930 of 980
+ksw_top   shift  FF      +789.4 ps    +3.1 ps      930 of 980
+ksw_lane  func   SS      +4.4 ps      +20.7 ps     372 of 382
+ksw_lane  func   TT      +117.5 ps    +15.2 ps     372 of 382
+ksw_lane  func   FF      +174.9 ps    +8.2 ps      372 of 382
+ksw_lane  shift  SS      +3,610.3 ps  +20.7 ps     372 of 382
+ksw_lane  shift  TT      +3,717.5 ps  +15.2 ps     372 of 382
+ksw_lane  shift  FF      +3,774.9 ps  +8.2 ps      372 of 382
+========  =====  ======  ===========  ===========  =======================
+
+The ports without a slack are the supply ports and the result bits that the
+word format holds at 0 (8 in the lane, 48 in the top). With the maximum
+input delay of ``cmd_valid`` edited from 600 to 590 ps in a copy of
+``ksw_lane.func.SS.sdc``, the check failed on that port, as it must (setup
+slack 218.6 ps against our 208.6).
+
+Every exception in our constraint files (constraints/), with its written
+reason. The hand-off files carry the same exceptions as ``write_sdc``
+writes them, with every pin named:
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +463,10 @@ Every exception in the constraint files, with its written reason:
      - The SRAMs have only a typical timing view, so their delays get 10%
        each way in place of the 5% used elsewhere.
 
-The crossing exceptions name their pins through a procedure that stops the
-session when a pattern matches nothing, because an empty list would widen
-the exception to every path.
+In our files the crossing exceptions name their pins through a procedure
+that stops the session when a pattern matches nothing, because an empty
+list would widen the exception to every path. The hand-off files list the
+pins that it found.
 
 Inside the top, each crossing between the top and a lane is split 60% on the
 top's side and 40% in the lane. The lane's constraints set a maximum delay of
