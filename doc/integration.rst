@@ -289,7 +289,7 @@ Abstract views and corners
 The Liberty views are timing models written from the routed database with
 the extracted parasitics and the built clock tree, so their arcs carry the
 clock insertion delay. They model the functional mode only. Shift mode is
-given by its constraint file. The SPEF is one extraction with the kit's
+given by its constraint files. The SPEF is one extraction with the kit's
 rules, which serves every corner. The lane's views give each input pin the
 kit's 320 ps slew limit, so that the top's repair and sign-off judge the
 slew into a lane. Run 28 is the first build of the top with these views.
