@@ -289,7 +289,7 @@ Abstract views and corners
 The Liberty views are timing models written from the routed database with
 the extracted parasitics and the built clock tree, so their arcs carry the
 clock insertion delay. They model the functional mode only. Shift mode is
-given by its constraint file. The SPEF is one extraction with the kit's
+given by its constraint files. The SPEF is one extraction with the kit's
 rules, which serves every corner. The lane's views give each input pin the
 kit's 320 ps slew limit, so that the top's repair and sign-off judge the
 slew into a lane. Run 28 is the first build of the top with these views.
@@ -343,9 +343,7 @@ pin nearest that mean at the corner being timed, through a procedure of the
 sign-off command (``at_mean_arrival``), and count every budget of the clock
 from that pin (``-reference_pin``). The hand-off files name the pin that was
 chosen on the release build, run 34, which is the pin that its sign-off run
-chose. Run 34's top had not left its ECO stage when these figures were
-taken, so only the lane's are given here; ``make views`` prints the top's
-in build/ksw_top/views/logs/resolved_sdc.txt. The pin differs between corners and is the same in both modes, so
+chose. The pin differs between corners and is the same in both modes, so
 each corner has its own file. The arrival below is the pin's clock arrival
 in run 34, midway between early and late with the derates, counted from the
 clock's edge at its port, beside the mean over the level's registers.
@@ -353,6 +351,12 @@ clock's edge at its port, beside the mean over the level's registers.
 ========  ========  ======  =============================================  ========  ========
 level     clock     corner  reference pin                                  arrival   mean
 ========  ========  ======  =============================================  ========  ========
+ksw_top   core_clk  SS      ``u_digit.entry[192]$_DFF_P_/CLK``             408.3 ps  408.3 ps
+ksw_top   core_clk  TT      ``u_bcast.lane_corr_data[427]$_DFF_P_/CLK``    328.2 ps  328.2 ps
+ksw_top   core_clk  FF      ``u_seq.grant_tile[1]$_SDFFE_PP0P_/CLK``       285.6 ps  285.6 ps
+ksw_top   apb_clk   SS      ``u_apb.pwdata_q[6]$_SDFF_PN0_/CLK``           65.6 ps   65.6 ps
+ksw_top   apb_clk   TT      ``u_apb.apb_prdata[24]$_SDFF_PN0_/CLK``        49.5 ps   49.5 ps
+ksw_top   apb_clk   FF      ``u_apb.held_addr[11]$_SDFFE_PN0P_/CLK``       41.0 ps   41.0 ps
 ksw_lane  core_clk  SS      ``u_result_fifo.entry[1698]$_DFF_P_/CLK``      224.1 ps  224.1 ps
 ksw_lane  core_clk  TT      ``u_result_fifo.entry[1316]$_DFF_P_/CLK``      168.4 ps  168.4 ps
 ksw_lane  core_clk  FF      ``u_result_fifo.entry[1408]$_DFF_P_/CLK``      138.5 ps  138.5 ps
@@ -367,7 +371,7 @@ In shift mode every clock gate has its scan enable held at 1. The kit's
 clock gate times its clock arc only while its enables are free, so OpenSTA
 with the kit's Liberty stops the clock at every gate in shift mode and
 leaves the gated registers without a clock (2,431 of the lane's 5,644
-register clock pins). The sign-off run passes the clock through the gates,
+register clock pins in run 34). The sign-off run passes the clock through the gates,
 and so do the sessions of ``make views``, which disconnect the held enable
 pins first. A tool that reads the shift files must pass the clock through
 the gates as well.
@@ -378,11 +382,17 @@ slack and the setup and hold slack at every port must agree with those of
 our constraints within 0.1 ps. A file that does not read cleanly, holds a
 command other than plain SDC or a budget without its reference pin, or
 gives no port slack fails the views, and so does a line of the figures
-that does not parse. In run 34 every file of the lane agreed (the top's were not yet run):
+that does not parse. In run 34 every file agreed:
 
 ========  =====  ======  ===========  ===========  =======================
 level     mode   corner  worst setup  worst hold   ports with a slack
 ========  =====  ======  ===========  ===========  =======================
+ksw_top   func   SS      +5.2 ps      +19.5 ps     930 of 980
+ksw_top   func   TT      +154.3 ps    +9.9 ps      930 of 980
+ksw_top   func   FF      +222.5 ps    +3.1 ps      930 of 980
+ksw_top   shift  SS      +609.8 ps    +19.5 ps     930 of 980
+ksw_top   shift  TT      +726.7 ps    +9.9 ps      930 of 980
+ksw_top   shift  FF      +789.4 ps    +3.1 ps      930 of 980
 ksw_lane  func   SS      +4.4 ps      +20.7 ps     372 of 382
 ksw_lane  func   TT      +117.5 ps    +15.2 ps     372 of 382
 ksw_lane  func   FF      +174.9 ps    +8.2 ps      372 of 382
@@ -391,10 +401,11 @@ ksw_lane  shift  TT      +3,717.5 ps  +15.2 ps     372 of 382
 ksw_lane  shift  FF      +3,774.9 ps  +8.2 ps      372 of 382
 ========  =====  ======  ===========  ===========  =======================
 
-The ports without a slack are the constant result bits and the supply
-ports. With the maximum input delay of ``cmd_valid`` edited from
-600 to 590 ps in a copy of ``ksw_lane.func.SS.sdc``, the check failed on
-that port, as it must (setup slack 218.6 ps against our 208.6).
+The ports without a slack are the supply ports and the result bits that the
+word format holds at 0 (8 in the lane, 48 in the top). With the maximum
+input delay of ``cmd_valid`` edited from 600 to 590 ps in a copy of
+``ksw_lane.func.SS.sdc``, the check failed on that port, as it must (setup
+slack 218.6 ps against our 208.6).
 
 Every exception in our constraint files (constraints/), with its written
 reason. The hand-off files carry the same exceptions as ``write_sdc``
