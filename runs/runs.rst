@@ -351,6 +351,16 @@ sign-off run.
      - 0
      - top 395.01 um square, 6,145 um2 cells; SIGNOFF PASS at both levels, own checks 11 of 11
      - top-closure.rst
+   * - 34
+     - both
+     - make signoff on a fresh clone of 06dd636, 476 minutes on an oversubscribed machine; the last three own checks run after it on the same build
+     - +5.2 top, +4.4 flat
+     - 0
+     - +3.1 top, +3.1 flat
+     - 0
+     - 0
+     - run 33's figures at both levels; SIGNOFF PASS at both levels, also with --release (release 1.2), own checks 11 of 11
+     - doc/release.rst
 
 Layout pictures
 ---------------

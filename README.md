@@ -17,8 +17,11 @@ at both levels: the lane partition with 28 checks at its outline of 166.86
 x 111.24 um, and the six-lane top, 395.01 um square, with 29 checks. All
 eleven of the project's own checks pass, flat timing across both levels
 among them. `signoff run --release` on the same build also gives SIGNOFF
-PASS at both levels. Release 1.1 (doc/release.rst) is made from run 33, and
-the run record is runs/top-closure.rst. The pending list keeps four rows of
+PASS at both levels. Release 1.1 was made from run 33, and the run record
+is runs/top-closure.rst. Release 1.2 (doc/release.rst) mends the hand-off
+only: its constraint files stand alone, written per mode and corner from
+the final databases. It is made from run 34, a second clean build of the
+same inputs, which gave run 33's figures at both levels. The pending list keeps four rows of
 the project's own, none of them a miss of a sign-off check: the planned
 cell counts of both levels, about twice the requirements' estimates, and
 two surviving mutants of the top, each with its reason.
@@ -77,10 +80,11 @@ reset (simulation only).
 | specification, ports and registers | doc/spec.rst, doc/interface.rst |
 | release note | doc/release.rst |
 
-For release 1.1, `make views` was run on run 33's final databases in the
-same clean checkout, and LISTING.txt there names commit fa8f19f; `make
-pin-order` on the same databases wrote doc/pin_order.rst unchanged
-(doc/release.rst).
+For release 1.2, `make views` was run on run 34's final databases in a
+clean checkout of commit eae210e, and LISTING.txt there names that commit;
+doc/release.rst lists each file with its size and SHA-256. Release 1.1's
+views came from run 33 (commit fa8f19f), with the constraints/ files
+copied in.
 
 ## Layout of the repository
 
