@@ -371,6 +371,16 @@ sign-off run.
      -
      - 53,180 cells after global route, 4.4% SLVT
      - top8-placement.rst
+   * - 37
+     - ksw_top8
+     - trials from run 36: tree stage with the chains ordered by clock leaf; leaves balanced on run 36's global routes, repaired in a second session
+     - +0.3
+     - 0
+     - +5.7
+     - 0
+     -
+     - tree stage 4,086 hold buffers (run 36: 6,494); 53,304 cells after the balanced global route, 3.4% SLVT
+     - top8-placement.rst
 
 Layout pictures
 ---------------

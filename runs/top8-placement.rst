@@ -183,3 +183,77 @@ ksw_top 4_place.odb                         yes
 The tree stage of that rebuild was stopped for run time and not compared.
 The six-lane trunk takes its own branch of the clock script, unchanged but
 for the switch around it.
+
+Run 37: scan order by clock leaf and the leaves balanced on the routes
+----------------------------------------------------------------------
+
+Run 37 is two trials, each from a database of run 36, at 4 threads beside
+a sign-off run of the six-lane block, with the scripts of this commit run
+by hand (openroad on flow/lib/cts.tcl, and on flow/ksw_top8/grt.tcl's
+balance and flow/ksw_top8/grt_repair.tcl); ``make`` did not run them, and
+the two were not chained.
+
+Scan order. The tree stage now orders the top's chains by clock leaf
+(flow/ksw_top8/scan_order.tcl), as the lane's tree stage orders its own:
+each chain keeps its flops and ports, takes them leaf by leaf, and keeps
+its last flop last, since that flop's output runs on to the scan output
+through buffers that also drive logic. Links that placement's repair had
+buffered are followed through the buffers, which are removed once they
+drive nothing. From run 36's placement::
+
+   scan order: 5 chains of 8053 flops, leaf changes along them 5049 before, 866 after, 23 link buffers removed
+
+========================  ==========  ==============
+tree stage                run 36      run 37 trial
+========================  ==========  ==============
+hold endpoints repaired   3,157       1,179
+hold buffers              6,494       4,086
+setup, SS                 -1.1 ps     -1.5 ps
+hold, FF                  +2.1 ps     +4.6 ps
+========================  ==========  ==============
+
+The tree itself is unchanged (714 leaves, 822 delay buffers, 589.0 to
+664.7 ps against the lanes' mean 604.2 ps, placement estimate).
+
+Leaves on the routes. Measured on run 36's global-route wires, the top's
+register leaves stood 18 to 75 ps later than the tree stage's estimate had
+them, and spread from 622.7 to 710.8 ps against the lanes' mean of 637.6
+ps on the same wires. The latest were the clock-gated fields of the
+register file and the broadcast's row registers, whose gated trees spread
+furthest. The setup miss u_regs.modulus_p[1] to u_corr.centred[25] had its
+launch clock at 689.0 ps behind a field gate and its capture clock 61 ps
+earlier. flow/ksw_top8/route_balance.tcl measures every leaf on the routes
+and takes delay buffers out of the line in front of a late leaf, or puts
+more in front of an early one, until each leaf's mean lies within one
+buffer under the lanes' mean; global routing takes the changed nets after
+each pass::
+
+   route balance pass 1: leaf means 622.7 to 710.8 ps against the lanes' mean 637.6 ps, 439 leaves to change
+   route balance pass 2: leaf means 590.3 to 677.3 ps against the lanes' mean 637.6 ps, 44 leaves to change
+   route balance pass 3: leaf means 621.8 to 688.9 ps against the lanes' mean 637.6 ps, 1 leaves to change
+   route balance: 51 delay buffers added, 557 removed
+
+The leaves left over the mean (up to 688.9 ps) have no delay buffer in
+front of them: the gated fields' own trees are that long, and moving their
+gates nearer their registers is the next cure. The repair then ran in a
+session of its own (the session that rerouted the changed nets stopped in
+repair_timing with EST-0104, inconsistent parasitics state, and a hold
+repair inside an incremental global route stopped with GRT-0183, heap
+underflow, on a net that it had added). On global-route wires:
+
+========================  ===============  ========================
+global route              run 36           run 37 trial, balanced
+========================  ===============  ========================
+setup, SS                 -23.5 ps         +0.3 ps (TNS 0)
+hold, FF                  -5.8 ps          +5.7 ps (TNS 0)
+hold buffers, repair                       627 on 583 endpoints
+SLVT cells                2,329            1,825
+========================  ===============  ========================
+
+The worst setup path is now the input ``result_ready[3]`` to the clock gate
+of the third result stream's edge slice (+0.3 ps); u_regs.modulus_p[1] to
+u_corr.centred[25] stands at +7.8 ps. The stage's setup margin of 10 ps is
+not reached, and the derivative was not routed in detail. The make rule of
+the derivative's global-route stage now runs both sessions
+(flow/ksw_top/top.mk); the six-lane top has neither script, so its stage is
+unchanged.

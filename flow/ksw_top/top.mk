@@ -74,11 +74,21 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call signature,$(TOP)/signature/pdn,$
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call signature,$(TOP)/signature/place,$(FLOW_LIB) flow/ksw_top/place.tcl flow/ksw_top/result_edge.tcl flow/ksw_top/middle_units.tcl $(TOP_SETUP) $(TOP_SDC) $(DFT_FILES))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/ksw_top/place.tcl
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) $(call top_script,clock.tcl) $(TOP_SDC))
+# The derivative adds scripts of its own to two stages: the scan order by
+# clock leaf to the tree stage, and the leaves balanced again on the routes
+# to the global-route stage (flow/ksw_top8). The six-lane top has neither,
+# so its lists and scripts are unchanged.
+TOP_CTS_EXTRA = $(wildcard flow/$(TOP_BLOCK)/scan_order.tcl)
+TOP_GRT_SCRIPT = $(firstword $(wildcard flow/$(TOP_BLOCK)/grt.tcl) flow/lib/grt.tcl)
+TOP_GRT_REPAIR = $(wildcard flow/$(TOP_BLOCK)/grt_repair.tcl)
+TOP_GRT_EXTRA = $(wildcard flow/$(TOP_BLOCK)/grt.tcl flow/$(TOP_BLOCK)/grt_repair.tcl flow/$(TOP_BLOCK)/route_balance.tcl)
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call signature,$(TOP)/signature/cts,$(FLOW_LIB) flow/lib/cts.tcl $(TOP_SETUP) $(call top_script,clock.tcl) $(TOP_CTS_EXTRA) $(TOP_SDC))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/5_cts.log flow/lib/cts.tcl
 
-$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_SETUP) $(TOP_SDC))
-	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_grt.log flow/lib/grt.tcl
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call signature,$(TOP)/signature/grt,$(FLOW_LIB) flow/lib/grt.tcl $(TOP_GRT_EXTRA) $(TOP_SETUP) $(TOP_SDC))
+	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_grt.log $(TOP_GRT_SCRIPT)
+	$(if $(TOP_GRT_REPAIR),$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_grt_repair.log $(TOP_GRT_REPAIR))
 
 $(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(FLOW_LIB) flow/lib/route.tcl $(TOP_SETUP))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/lib/route.tcl

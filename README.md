@@ -72,9 +72,12 @@ streams and 15 primes and P, on the same `ksw_lane` database and views. It
 is **not signed off**. Its function side passes the sign-off groups that
 need only the sources, and its layout has been taken through placement, the
 clock tree and global routing on run 34's lane (runs/top8-placement.rst).
-Global routing leaves setup and hold misses that come from the spread of the
-top's register clock leaves (about 120 ps), so no detailed route, sign-off
-run or own check on a routed derivative has been made yet. The six-lane
+In run 36 global routing left setup and hold misses that came from the
+spread of the top's register clock leaves on the routes. Run 37's trials
+order the top's chains by clock leaf at the tree stage and balance the
+leaves again on the global routes, which met setup and hold there with
+little margin (+0.3 ps SS, +5.7 ps FF). No detailed route, sign-off run or
+own check on a routed derivative has been made yet. The six-lane
 block is unchanged by it: its synthesis netlists of both levels, its
 floorplan, grid and placement databases, rebuilt at commit 0112b09, are
 byte-identical to run 34's.
@@ -89,10 +92,11 @@ byte-identical to run 34's.
 | cells, top | planned 31,000, synthesis at most 46,500 | 34,696 synthesized | run 35 |
 | die, spine, channels | square, 12 um | 504.90 um square, spine 150.90 um, 11.832 um | run 35 floorplan |
 | setup / hold after the tree | 0 ps | -1.1 ps SS / +2.1 ps FF, estimated wires | run 36 |
-| hold repair at the tree | | 6,494 buffers on 3,157 endpoints | run 36 |
+| hold repair at the tree | | 6,494 buffers on 3,157 endpoints; 4,086 on 1,179 with the chains ordered by leaf | run 36; run 37 trial |
 | lanes' mean register arrival | | 604.2 ps, placement estimate | run 36 |
 | SLVT share after the tree | at most 28% | 4.2% of the top's cells | run 36 |
 | global route: overflow, setup / hold | 0, 0 ps | 0; -23.5 ps SS / -5.8 ps FF, estimated wires | run 36 |
+| global route with the leaves balanced on it | 0 ps | +0.3 ps SS / +5.7 ps FF, estimated wires | run 37 trial, from run 36's global route |
 | sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
 
 `make top8-STAGE` runs one stage of the derivative in build/ksw_top8 (after
