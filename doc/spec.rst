@@ -862,6 +862,25 @@ six-lane top. The lane pins are therefore allowed up to 350 ps, matched
 within 20 ps, so that 350 + 225 = 575 ps of insertion stays under 595 ps.
 The other budgets of `Clocking`_ stand.
 
+The top's registers are balanced to the lanes' mean as in the six-lane top,
+and twice. The tree stage balances their leaves on placement estimates; on
+the wider spine the global-route wires then moved the leaves by 18 to 75
+ps, most of all behind the register file's field gates and at the
+broadcast's row registers (run 36). The global-route stage therefore
+measures every leaf on the routes and takes delay buffers out of the line in
+front of a late leaf, or adds them in front of an early one, until each
+leaf's mean lies within one buffer under the lanes' mean, and repairs setup
+and hold after that in a session of its own (flow/ksw_top8/grt.tcl and
+grt_repair.tcl). The top's chains are ordered by clock leaf after the tree
+is built, as the lane's are, with each chain's last flop kept last, since
+its output reaches the scan output through buffers that also drive logic.
+The lane pins stood at about 406 ps on placement estimates and about 440
+ps on global-route wires in run 37 (the lanes' mean of 637.6 ps less the
+lane's own 197.2 ps), over the 350 ps bound; in the six-lane top
+the routed and extracted pins came out 26% under the placement estimate,
+which would give about 300 ps here, but no routed derivative has measured
+them.
+
 Size at eight lanes
 ~~~~~~~~~~~~~~~~~~~
 
