@@ -93,7 +93,7 @@ byte-identical to run 34's.
 | die, spine, channels | square, 12 um | 504.90 um square, spine 150.90 um, 11.832 um | run 35 floorplan |
 | setup / hold after the tree | 0 ps | -1.1 ps SS / +2.1 ps FF, estimated wires | run 36 |
 | hold repair at the tree | | 6,494 buffers on 3,157 endpoints; 4,086 on 1,179 with the chains ordered by leaf | run 36; run 37 trial |
-| lanes' mean register arrival | | 604.2 ps, placement estimate | run 36 |
+| lanes' mean register arrival | | 604.2 ps, placement estimate; 637.6 ps on global-route wires, so the lane pins at about 440 ps against their 350 ps bound | run 36; run 37 trial |
 | SLVT share after the tree | at most 28% | 4.2% of the top's cells | run 36 |
 | global route: overflow, setup / hold | 0, 0 ps | 0; -23.5 ps SS / -5.8 ps FF, estimated wires | run 36 |
 | global route with the leaves balanced on it | 0 ps | +0.3 ps SS / +5.7 ps FF, estimated wires | run 37 trial, from run 36's global route |
