@@ -381,6 +381,16 @@ sign-off run.
      -
      - tree stage 4,086 hold buffers (run 36: 6,494); 53,304 cells after the balanced global route, 3.4% SLVT
      - top8-placement.rst
+   * - 38
+     - ksw_top8
+     - from run 36's placement: run 37's tree stage, then the derivative's global-route stage with its balance and second repair session, 41 minutes at 8 threads
+     - +8.3
+     - 0
+     - +10.0
+     - 0
+     -
+     - 50,658 cells after global route, 3.8% SLVT; first state without a miss at global route
+     - top8-placement.rst
 
 Layout pictures
 ---------------

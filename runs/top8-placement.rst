@@ -257,3 +257,43 @@ not reached, and the derivative was not routed in detail. The make rule of
 the derivative's global-route stage now runs both sessions
 (flow/ksw_top/top.mk); the six-lane top has neither script, so its stage is
 unchanged.
+
+Run 38: the tree and global-route stages chained
+------------------------------------------------
+
+Run 38 chains the two changes of run 37 from run 36's placement: the tree
+stage with the chains ordered by clock leaf (run 37's tree trial, 4
+threads), then the derivative's global-route stage as its make rule runs
+it, both sessions, at 8 threads, beside a sign-off run of the six-lane
+block. The scripts are this commit's, run by hand with the make rule's
+environment; the stage took 41 minutes. The stage of every block left
+setup at +2.5 ps after its repair, the leaves then stood at 609.1 to 690.1
+ps on the routes against the lanes' mean of 618.1 ps, and the balance moved
+550 delay buffers::
+
+   route balance pass 1: leaf means 609.1 to 690.1 ps against the lanes' mean 618.1 ps, 436 leaves to change
+   route balance pass 2: leaf means 579.7 to 669.2 ps against the lanes' mean 618.1 ps, 38 leaves to change
+   route balance pass 3: leaf means 600.6 to 669.2 ps against the lanes' mean 618.1 ps, 5 leaves to change
+   route balance: 48 delay buffers added, 502 removed
+
+The second session repaired 20 setup endpoints (2 buffers, 31 cells
+resized, 29 of them to a faster flavour) and 479 hold endpoints (467
+buffers). On global-route wires:
+
+========================  ==========  ==========  ============================
+global route              run 36      run 38      six-lane top, run 34
+========================  ==========  ==========  ============================
+overflow                  0           0           0
+setup, SS                 -23.5 ps    +8.3 ps     +8.6 ps
+hold, FF                  -5.8 ps     +10.0 ps    +0.9 ps
+cells (check_placement)   53,180      50,658
+SLVT cells                2,329       1,936       2,925
+========================  ==========  ==========  ============================
+
+The worst setup paths are inside the correction unit's Montgomery
+multiplier (``u_corr.second`` to ``u_corr.u_montmul.product_sum[26]``,
++8.3 ps), the paths that bind the six-lane top too; the worst hold
+endpoints are APB inputs (+10.8 ps). This is the first state of the
+derivative with no miss at global route, and it was not routed in detail
+in this run: detailed routing, the ECO stage and the derivative's sign-off
+come next, from a clean build by ``make signoff-ksw_top8``.

@@ -75,9 +75,10 @@ clock tree and global routing on run 34's lane (runs/top8-placement.rst).
 In run 36 global routing left setup and hold misses that came from the
 spread of the top's register clock leaves on the routes. Run 37's trials
 order the top's chains by clock leaf at the tree stage and balance the
-leaves again on the global routes, which met setup and hold there with
-little margin (+0.3 ps SS, +5.7 ps FF). No detailed route, sign-off run or
-own check on a routed derivative has been made yet. The six-lane
+leaves again on the global routes; run 38 chains both stages from run 36's
+placement and meets setup and hold at global route (+8.3 ps SS, +10.0 ps
+FF, no overflow). No detailed route, sign-off run or own check on a routed
+derivative has been made yet. The six-lane
 block is unchanged by it: its synthesis netlists of both levels, its
 floorplan, grid and placement databases, rebuilt at commit 0112b09, are
 byte-identical to run 34's.
@@ -97,6 +98,7 @@ byte-identical to run 34's.
 | SLVT share after the tree | at most 28% | 4.2% of the top's cells | run 36 |
 | global route: overflow, setup / hold | 0, 0 ps | 0; -23.5 ps SS / -5.8 ps FF, estimated wires | run 36 |
 | global route with the leaves balanced on it | 0 ps | +0.3 ps SS / +5.7 ps FF, estimated wires | run 37 trial, from run 36's global route |
+| tree and global route chained, overflow, setup / hold | 0, 0 ps | 0; +8.3 ps SS / +10.0 ps FF, estimated wires | run 38, from run 36's placement |
 | sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
 
 `make top8-STAGE` runs one stage of the derivative in build/ksw_top8 (after
