@@ -383,7 +383,7 @@ sign-off run.
      - top8-placement.rst
    * - 38
      - ksw_top8
-     - from run 36's placement: run 37's tree stage, then the derivative's global-route stage with its balance and second repair session, 41 minutes at 8 threads
+     - from run 36's placement: run 37's tree stage, then the derivative's global-route stage with its balance and second repair session, 31 minutes at 8 threads
      - +8.3
      - 0
      - +10.0

@@ -266,7 +266,7 @@ stage with the chains ordered by clock leaf (run 37's tree trial, 4
 threads), then the derivative's global-route stage as its make rule runs
 it, both sessions, at 8 threads, beside a sign-off run of the six-lane
 block. The scripts are this commit's, run by hand with the make rule's
-environment; the stage took 41 minutes. The stage of every block left
+environment; the stage took 31 minutes (29 and 2 for its sessions). The stage of every block left
 setup at +2.5 ps after its repair, the leaves then stood at 609.1 to 690.1
 ps on the routes against the lanes' mean of 618.1 ps, and the balance moved
 550 delay buffers::
