@@ -381,6 +381,26 @@ sign-off run.
      -
      - 53,180 cells after global route, 4.4% SLVT
      - top8-placement.rst
+   * - 37
+     - ksw_top8
+     - trials from run 36: tree stage with the chains ordered by clock leaf; leaves balanced on run 36's global routes, repaired in a second session
+     - +0.3
+     - 0
+     - +5.7
+     - 0
+     -
+     - tree stage 4,086 hold buffers (run 36: 6,494); 53,304 cells after the balanced global route, 3.4% SLVT
+     - top8-placement.rst
+   * - 38
+     - ksw_top8
+     - from run 36's placement: run 37's tree stage, then the derivative's global-route stage with its balance and second repair session, 31 minutes at 8 threads
+     - +8.3
+     - 0
+     - +10.0
+     - 0
+     -
+     - 50,658 cells after global route, 3.8% SLVT; first state without a miss at global route
+     - top8-placement.rst
 
 Layout pictures
 ---------------
