@@ -21,10 +21,11 @@ PASS at both levels. Release 1.1 was made from run 33, and the run record
 is runs/top-closure.rst. Release 1.2 (doc/release.rst) mends the hand-off
 only: its constraint files stand alone, written per mode and corner from
 the final databases. It is made from run 34, a second clean build of the
-same inputs, which gave run 33's figures at both levels. The pending list keeps four rows of
-the project's own, none of them a miss of a sign-off check: the planned
-cell counts of both levels, about twice the requirements' estimates, and
-two surviving mutants of the top, each with its reason.
+same inputs, which gave run 33's figures at both levels. For the six-lane
+block the pending list keeps four rows of the project's own, none of them a
+miss of a sign-off check: the planned cell counts of both levels, about
+twice the requirements' estimates, and two surviving mutants of the top,
+each with its reason. Three more rows are the derivative's (below).
 
 | target | limit | measured | run |
 |---|---|---|---|
