@@ -91,6 +91,12 @@ in the checkout, and gives each file's size and SHA-256 as below. ``make
 pin-order`` on the same databases wrote doc/pin_order.rst unchanged. None
 of the view files is committed.
 
+After the release commit, ``make views`` ran again on the same databases
+from a clean clone of the release commit (94cd623). It rebuilt nothing,
+all twelve constraint files agreed again, and the 26 files came out byte
+for byte as listed below; LISTING.txt there names 94cd623 with no change in
+the checkout.
+
 ==================================  ===========  ================================================================
 file                                      bytes  SHA-256
 ==================================  ===========  ================================================================
