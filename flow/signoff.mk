@@ -17,23 +17,28 @@ levels:
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_DB ?= $(TOP)/6_final.odb
 TOP_VIEW_SPEF ?= $(if $(filter %6_final.odb,$(TOP_VIEW_DB)),$(TOP)/6_final.spef)
-TOP_VIEW_ENV = KIT=$(KIT) VIEWS=$(TOP_VIEWS) VIEW_DB=$(TOP_VIEW_DB) VIEW_SPEF=$(TOP_VIEW_SPEF) \
-    BLOCK_VIEWS=$(LANE_VIEWS) THREADS=$(THREADS)
-TOP_VIEW_FILES := $(TOP_VIEWS)/ksw_top.lef $(foreach corner,SS FF TT,$(TOP_VIEWS)/ksw_top_$(corner).lib)
+TOP_VIEW_ENV = BLOCK=$(TOP_BLOCK) CONSTRAINT_DESIGN=ksw_top KIT=$(KIT) VIEWS=$(TOP_VIEWS) VIEW_DB=$(TOP_VIEW_DB) \
+    VIEW_SPEF=$(TOP_VIEW_SPEF) BLOCK_VIEWS=$(LANE_VIEWS) THREADS=$(THREADS)
+TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP_BLOCK).lef $(foreach corner,SS FF TT,$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner).lib)
 TOP_VIEW_INPUTS = $(call signature,$(TOP_VIEWS)/signature/$(1),flow/views/top_views.tcl $(TOP_SETUP) $(wildcard constraints/ksw_top.*.sdc))
 
 top-views: $(TOP_VIEW_FILES)
 
-$(TOP_VIEWS)/ksw_top.lef: $(KIT)/.done $(TOP_VIEW_DB) $(call TOP_VIEW_INPUTS,LEF)
+$(TOP_VIEWS)/$(TOP_BLOCK).lef: $(KIT)/.done $(TOP_VIEW_DB) $(call TOP_VIEW_INPUTS,LEF)
 	mkdir -p $(TOP_VIEWS)/logs
 	$(TOP_VIEW_ENV) VIEW=LEF $(PINNED) $(OPENROAD) -log $(TOP_VIEWS)/logs/LEF.log flow/views/top_views.tcl
 
-$(TOP_VIEWS)/ksw_top_%.lib: $(KIT)/.done $(TOP_VIEW_DB) $(LANE_VIEWS)/ksw_lane_%.lib $(call TOP_VIEW_INPUTS,LIB)
+$(TOP_VIEWS)/$(TOP_BLOCK)_%.lib: $(KIT)/.done $(TOP_VIEW_DB) $(LANE_VIEWS)/ksw_lane_%.lib $(call TOP_VIEW_INPUTS,LIB)
 	mkdir -p $(TOP_VIEWS)/logs
 	$(TOP_VIEW_ENV) VIEW=$* $(PINNED) $(OPENROAD) -log $(TOP_VIEWS)/logs/$*.log flow/views/top_views.tcl
 
-# hand-off views of both levels
-HANDOFF_VIEWS ?= $(BUILD)/views
+# hand-off views of both levels, the derivative's in a folder of their own
+HANDOFF_VIEWS ?= $(BUILD)/$(if $(filter ksw_top,$(TOP_BLOCK)),views,views-$(TOP_BLOCK))
+
+.PHONY: views-ksw_top8
+
+views-ksw_top8:
+	$(MAKE) views TOP_BLOCK=ksw_top8
 
 views:
 	$(MAKE) levels
@@ -52,10 +57,10 @@ handoff = mkdir -p $(HANDOFF_VIEWS)/$(1) && \
     cp $(call sdc_files,$(1),$(3)) $(HANDOFF_VIEWS)/$(1)/
 
 views-copy:
-	rm -rf $(HANDOFF_VIEWS)/ksw_lane $(HANDOFF_VIEWS)/ksw_top
+	rm -rf $(HANDOFF_VIEWS)/ksw_lane $(HANDOFF_VIEWS)/$(TOP_BLOCK)
 	$(call handoff,ksw_lane,$(LANE),$(LANE_VIEWS))
-	$(call handoff,ksw_top,$(TOP),$(TOP_VIEWS))
-	ls -l $(HANDOFF_VIEWS)/ksw_lane $(HANDOFF_VIEWS)/ksw_top
+	$(call handoff,$(TOP_BLOCK),$(TOP),$(TOP_VIEWS))
+	ls -l $(HANDOFF_VIEWS)/ksw_lane $(HANDOFF_VIEWS)/$(TOP_BLOCK)
 
 # SLVT share, per level and for the whole block, of the final databases
 VT_LANE_DB ?= $(LANE)/6_final.odb

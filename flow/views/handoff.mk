@@ -7,9 +7,15 @@
 # The final databases are read as they stand, not rebuilt, and a missing one
 # fails the script.
 PIN_ORDER_DBS = $(LANE)/6_final.odb $(TOP)/6_final.odb
+PIN_ORDER_RST = doc/$(if $(filter ksw_top,$(TOP_BLOCK)),pin_order,pin_order_$(TOP_BLOCK)).rst
+
+.PHONY: pin-order-ksw_top8
 
 pin-order:
-	PIN_ORDER_DBS='$(PIN_ORDER_DBS)' PIN_ORDER_RST=doc/pin_order.rst $(OPENROAD) flow/views/pin_order.tcl
+	PIN_ORDER_DBS='$(PIN_ORDER_DBS)' PIN_ORDER_RST=$(PIN_ORDER_RST) $(OPENROAD) flow/views/pin_order.tcl
+
+pin-order-ksw_top8:
+	$(MAKE) pin-order TOP_BLOCK=ksw_top8
 
 # hand-off constraints
 # Our constraints source the sign-off command's procedures, which an
@@ -23,7 +29,7 @@ pin-order:
 # On run 34's lane, ksw_lane.func.SS.sdc with the -max budget of cmd_valid
 # edited from 600 to 590 ps failed on that port (setup 218.6 ps against our
 # 208.6).
-SDC_LEVELS := ksw_lane ksw_top
+SDC_LEVELS := ksw_lane $(TOP_BLOCK)
 SDC_MODES := func shift
 SDC_CORNERS := SS TT FF
 SDC_THREADS := 4
@@ -33,8 +39,8 @@ views-sdc:
 	failed=0; \
 	for level in $(SDC_LEVELS); do \
 	    case $$level in \
-	        ksw_lane) database=$(LANE_VIEW_DB) spef=$(LANE_VIEW_SPEF) views=$(LANE_VIEWS);; \
-	        *) database=$(TOP_VIEW_DB) spef=$(TOP_VIEW_SPEF) views=$(TOP_VIEWS);; \
+	        ksw_lane) database=$(LANE_VIEW_DB) spef=$(LANE_VIEW_SPEF) views=$(LANE_VIEWS) constraints=ksw_lane;; \
+	        *) database=$(TOP_VIEW_DB) spef=$(TOP_VIEW_SPEF) views=$(TOP_VIEWS) constraints=ksw_top;; \
 	    esac; \
 	    mkdir -p $$views/logs; \
 	    rm -f $$views/$$level.*.*.sdc $$views/logs/resolved_sdc.txt; \
@@ -42,7 +48,7 @@ views-sdc:
 	        sdc=$$views/$$level.$$mode.$$corner.sdc; \
 	        for role in write check; do \
 	            log=$$views/logs/sdc_$${mode}_$${corner}_$$role.log; \
-	            BLOCK=$$level KIT=$(KIT) VIEW_DB=$$database VIEW_SPEF=$$spef BLOCK_VIEWS=$(LANE_VIEWS) \
+	            BLOCK=$$level CONSTRAINT_DESIGN=$$constraints KIT=$(KIT) VIEW_DB=$$database VIEW_SPEF=$$spef BLOCK_VIEWS=$(LANE_VIEWS) \
 	                MODE=$$mode CORNER=$$corner SDC_ROLE=$$role RESOLVED_SDC=$$sdc \
 	                SLACKS=$$views/logs/$$level.$$mode.$$corner.slacks \
 	                openroad -no_init -exit -threads $(SDC_THREADS) -log $$log flow/views/resolved_sdc.tcl > /dev/null \

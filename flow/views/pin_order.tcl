@@ -28,6 +28,9 @@ set plan {
     }
 }
 
+# The derivative has the six-lane top's interfaces at eight lanes.
+dict set plan ksw_top8 [dict get $plan ksw_top]
+
 # A south-west pin may lie on the south or the west edge, at most this far
 # from the corner (um).
 set corner_reach 20.0

@@ -15,6 +15,9 @@ set role $::env(SDC_ROLE)
 set resolved $::env(RESOLVED_SDC)
 set slacks $::env(SLACKS)
 source flow/$block/setup.tcl
+# Both tops read the six-lane top's constraints (CONSTRAINT_DESIGN).
+set constraint_design [expr {[info exists ::env(CONSTRAINT_DESIGN)] ? $::env(CONSTRAINT_DESIGN) : $block}]
+set constraints constraints/$constraint_design.$mode.sdc
 if {$role ni {write check}} {
     error "resolved_sdc: unknown role $role"
 }
@@ -85,11 +88,11 @@ proc disconnect {pins} {
 # constraints, because OpenSTA times a load set after the parasitics wrongly
 # until then.
 if {$role eq "write"} {
-    read_sdc constraints/$block.$mode.sdc
+    read_sdc $constraints
     set opened [held_enables]
     disconnect $opened
     set ::clock_tree_built 1
-    read_sdc constraints/$block.$mode.sdc
+    read_sdc $constraints
     write_sdc -no_timestamp -digits 4 $resolved.tmp
 } else {
     set file [open $slacks]
@@ -126,7 +129,7 @@ if {$role eq "write"} {
     set file [open $resolved.tmp]
     set text [read $file]
     close $file
-    set header "# $block, $mode mode, $corner corner: constraints/$block.$mode.sdc as read on the final\n"
+    set header "# $block, $mode mode, $corner corner: $constraints as read on the final\n"
     append header "# database by make views (flow/views/resolved_sdc.tcl), port budgets resolved\n"
     append header "set_units -time ps -capacitance fF\n"
     if {![regsub -line {^current_design \S+$} $text "&\n$header" text]} {

@@ -5,7 +5,9 @@ set kit $::env(KIT)
 set view $::env(VIEW)
 set database $::env(VIEW_DB)
 set views $::env(VIEWS)
-source flow/ksw_top/setup.tcl
+source flow/[expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "ksw_top"}]/setup.tcl
+# Both tops read the six-lane top's constraints (CONSTRAINT_DESIGN).
+set constraint_design [expr {[info exists ::env(CONSTRAINT_DESIGN)] ? $::env(CONSTRAINT_DESIGN) : $design}]
 set_thread_count $::env(THREADS)
 file mkdir $views
 
@@ -59,7 +61,7 @@ if {[llength $missing] > 0} {
 # common file from its own folder, so both are copied.
 set stripped $views/sdc
 file mkdir $stripped
-foreach path [glob constraints/$design.*.sdc] {
+foreach path [glob constraints/$constraint_design.*.sdc] {
     set source [open $path]
     set lines [split [read $source] \n]
     close $source
@@ -88,7 +90,7 @@ set tree_built [expr {$stage >= 5}]
 if {$tree_built} {
     set ::clock_tree_built 1
 }
-read_sdc $stripped/$design.func.sdc
+read_sdc $stripped/$constraint_design.func.sdc
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
