@@ -59,3 +59,12 @@ PINS_SPEF ?= $(BUILD)/$(PINS_BLOCK)/6_final.spef
 
 lane-pins:
 	KIT=$(KIT) PINS_BLOCK=$(PINS_BLOCK) PINS_DB=$(PINS_DB) PINS_SPEF=$(PINS_SPEF) openroad -no_init -exit flow/check/lane_pins.tcl
+
+# cells of the top by origin: synthesized, or the layout step and repair
+# class that added them
+CLASSES_DB ?= $(TOP)/6_final.odb
+
+.PHONY: cell-classes
+
+cell-classes:
+	openroad -no_init -python -exit flow/check/cell_classes.py $(CLASSES_DB) $(TOP)/1_synth.v
