@@ -118,6 +118,16 @@ namespace eval route_balance {
         return NULL
     }
 
+    # The tree builder gives the first nets of each tree twice the spacing.
+    # Rerouted incrementally with that rule, such a net stopped global
+    # routing with GRT-0183 (heap underflow, run 39), so the nets that a
+    # change reconnects route at the normal spacing.
+    proc plain_rule {net} {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+
     variable added 0
     proc add_delay {driver master} {
         variable block
@@ -125,6 +135,7 @@ namespace eval route_balance {
         set inst [$block findInst $driver]
         set input [clock_input $inst]
         set net [$input getNet]
+        plain_rule $net
         lassign [$inst getLocation] x y
         incr added
         set name clock_route_delay_$added
@@ -148,6 +159,7 @@ namespace eval route_balance {
         $input disconnect
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
+        plain_rule $source
         $input connect $source
     }
 }
