@@ -483,3 +483,52 @@ nets and are never registered at the lane boundary, because a boundary flop
 on ``scan_en`` would itself shift and corrupt the clock gates' test enable.
 ``scan_en`` and ``test_mode`` are held by case analysis in each mode, and the
 scan data take the lane's data budget.
+
+Eight-lane derivative
+---------------------
+
+``ksw_top8`` is the block with eight lanes and 32 SRAMs, built from the same
+RTL with the define ``KSW_TOP8`` around the same ``ksw_lane``. The notes
+above hold for it with the differences below. The ports and registers at
+eight lanes are in *Icefish-KSW: ports and registers*, which gives both
+widths.
+
+==========================  ==============================  ===============================
+item                        ksw_top                         ksw_top8
+==========================  ==============================  ===============================
+lanes, SRAMs                6, 24                           8, 32
+die                         395.01 um square                504.90 um square
+moduli, DIGITS              k = 0 to 11, 1 to 11            k = 0 to 15, 1 to 15
+ID                          0x4B53_0106                     0x4B53_0108
+digit in                    west, channel of rows 0 and 1   west, channel of rows 1 and 2
+key streams                 ``key_data[383:0]``, north      ``key_data[511:0]``, north
+result streams              ``result_data[383:0]``, east,   ``result_data[511:0]``, east,
+                            lanes 0 to 2 and 3 to 5         lanes 0 to 2, 3 and 4, and 5 to
+                                                            7 in the three channels from the
+                                                            south
+scan chains                 29: lanes 0 to 23, top 24 to    37: lanes 0 to 31, top 32 to 35,
+                            27, apb_clk 28                  apb_clk 36
+clock to the lane pins      at most 330 ps                  at most 350 ps
+package bumps (VDD, VSS)    64, 49                          100, 100
+==========================  ==============================  ===============================
+
+The clock enters at the same corner and the budgets of `Clocks`_ stand: 595
+ps of insertion and 100 ps of skew over the whole block, every port budget
+counted from the mean arrival at the top's registers. The lane clock pins
+stand about 233 um further from the entry than in the six-lane top, so they
+get 350 ps, and 350 ps with the lane's 225 ps stays under the insertion
+limit. The grid and the bump pitch are the six-lane top's, so a bump over a
+lane serves the same area of lane. The feed points for the IR drop check
+are in signoff/ksw_top8.power.toml, written from the derivative's grid stage
+(``make top8-power``).
+
+Both tops read the same constraint files (constraints/ksw_top.*.sdc), which
+take the lane count from the ports. ``make views-ksw_top8`` writes the
+derivative's hand-off set into ``build/views-ksw_top8/ksw_top8/`` and
+``build/views-ksw_top8/ksw_lane/``, with the constraint files named
+``ksw_top8.MODE.CORNER.sdc``, and ``make pin-order-ksw_top8`` writes its pin
+order (doc/pin_order_ksw_top8.rst). The derivative is not signed off yet,
+so neither has been made from a final database, and the figures of the
+sections above (mean clock arrivals, power, IR drop, constraint checks)
+have no counterpart at eight lanes yet. The runs so far are in the run
+table (runs 35 to 39).
