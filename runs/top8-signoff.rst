@@ -78,3 +78,50 @@ buffers). On the global-route wires the lane clock pins read 399.2 to
 403.2 ps (estimated parasitics, no derates). In the six-lane top the same
 estimate read 310.9 to 313.0 ps on run 34's global-route database and the
 extracted pins 230.7 to 234.9 ps, 25% less.
+
+Detailed routing
+----------------
+
+The router took 2 h 18 min of its stage's 2 h 26 min at 12 threads (the
+six-lane top: 1 h 31 min), with a peak of 33.8 GB. Its markers by
+iteration, against the six-lane top of run 34:
+
+==========  ==========  ===========
+iteration   ksw_top8    ksw_top
+==========  ==========  ===========
+0           15,661      11,359
+1           3,117       1,229
+2           2,341       725
+3           119         9
+4           8           3
+last        0           0
+==========  ==========  ===========
+
+The first two iterations took 45 and 49 minutes. The markers after them
+were mostly end-of-line keep-outs on M2 and M4 and spacing on M3, and the
+global-route congestion of the balance's incremental route had put its few
+overflowed edges (capacity plus one) at the west side of the spine just
+north of the middle channel (x 178 to 194 um, y 274 to 292 um), where the
+digit entry, the broadcast root and the correction row buffers meet. The
+route ended clean at 744,481 um of wire and 489,602 vias.
+
+On its extracted parasitics, in the flow's own session, the routed
+database met setup with +22.9 ps at SS and missed hold at one endpoint at
+FF::
+
+   eco: 6_route misses setup at 0 endpoints, hold at 1, slew at 0 pins
+
+The miss is ``scan_in[32]`` to ``g_result[1].u_result.u_lane_slice.skid_data[3]``,
+-3.8 ps, a scan input that the flow times free of the case analysis. The
+six-lane ECO stage repaired it in the global-route database (7 cells) and
+began to route that database again in full, which at the derivative's size
+would have taken about two and a half hours more for one endpoint. That
+route was stopped after 16 minutes. The derivative's ECO stage now
+repairs the routed database in place (flow/ksw_top8/eco.tcl and
+eco_repair.tcl): the repair's new, moved and resized cells are legalised
+with every other cell locked, the nets on their pins lose their wires, and
+the router routes those nets between the kept wires. A pin that the router
+finds no access to (DRT-1231, seen on untouched nets in such repairs) has
+its net cleared as well in a second try. The routed database still goes
+on unchanged unless the repaired one has no more markers and fewer misses.
+The six-lane top keeps its stage (flow/lib/eco.tcl).

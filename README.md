@@ -74,18 +74,17 @@ reset (simulation only).
 count that the requirements plan: 32 SRAMs, eight 64-bit key and result
 streams and 15 primes and P, on the same `ksw_lane` database and views. It
 is **not signed off**. Its function side passes the sign-off groups that
-need only the sources, and its layout has been taken through placement, the
-clock tree and global routing on run 34's lane (runs/top8-placement.rst).
-In run 36 global routing left setup and hold misses that came from the
-spread of the top's register clock leaves on the routes. Run 37's trials
-order the top's chains by clock leaf at the tree stage and balance the
-leaves again on the global routes; run 38 chains both stages from run 36's
-placement and meets setup and hold at global route (+8.3 ps SS, +10.0 ps
-FF, no overflow). No detailed route, sign-off run or own check on a routed
-derivative has been made yet. The six-lane
-block is unchanged by it: its synthesis netlists of both levels, its
-floorplan, grid and placement databases, rebuilt at commit 0112b09, are
-byte-identical to run 34's.
+need only the sources. Run 39, the first `make signoff-ksw_top8` (a fresh
+clone, the lane from run 34), passed all six of the lane's items and built
+the derivative through detailed routing: no overflow at global route, a
+clean route, and on its extracted parasitics setup met at +22.9 ps SS with
+one hold endpoint at -3.8 ps FF (runs/top8-signoff.rst). Its ECO stage,
+which now repairs the routed database in place, had not finished when the
+session that ran it ended, so the derivative's own sign-off and its own
+checks after layout have not run. The six-lane block is unchanged by it:
+its synthesis netlists of both levels, its floorplan, grid and placement
+databases, rebuilt at commit 0112b09, are byte-identical to run 34's, and
+its stage scripts are unchanged since.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -103,12 +102,21 @@ byte-identical to run 34's.
 | global route: overflow, setup / hold | 0, 0 ps | 0; -23.5 ps SS / -5.8 ps FF, estimated wires | run 36 |
 | global route with the leaves balanced on it | 0 ps | +0.3 ps SS / +5.7 ps FF, estimated wires | run 37 trial, from run 36's global route |
 | tree and global route chained, overflow, setup / hold | 0, 0 ps | 0; +8.3 ps SS / +10.0 ps FF, estimated wires | run 38, from run 36's placement |
+| global route in a clean build, overflow, setup / hold | 0, 0 ps | 0; +9.4 ps SS / +9.3 ps FF, estimated wires | run 39 |
+| lane clock pins on global-route wires | | 399.2 to 403.2 ps (six-lane top: 310.9 to 313.0, routed 230.7 to 234.9) | run 39 |
+| detailed route, markers | 0 | 0 after 6 iterations, 2 h 26 min at 12 threads | run 39 |
+| routed, extracted, setup / hold | 0 ps | +22.9 ps SS / -3.8 ps FF at one endpoint (a scan input) | run 39, flow's own session |
 | sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
 
 `make top8-STAGE` runs one stage of the derivative in build/ksw_top8 (after
 `make lane-views`), and `make signoff-ksw_top8` is its whole sign-off run
 from a clean checkout, with the lane's sign-off and the own checks at eight
-lanes. That run has not been made.
+lanes. Run 39 is the first such run, and it has not reached the sign-off
+items. `make views-ksw_top8` and `make pin-order-ksw_top8` write the
+derivative's hand-off views (build/views-ksw_top8) and pin order
+(doc/pin_order_ksw_top8.rst) from its final database; neither has been run
+on one yet. `make cell-classes` counts a top's cells by origin: synthesized,
+or the layout step and repair class that added them.
 
 ## Hand-off
 
