@@ -401,6 +401,16 @@ sign-off run.
      -
      - 50,658 cells after global route, 3.8% SLVT; first state without a miss at global route
      - top8-placement.rst
+   * - 39
+     - ksw_top8
+     - ``make signoff-ksw_top8`` in a fresh clone (lane from run 34): the lane's six items pass; the top built through detailed routing at 12 threads, the global-route stage again after the GRT-0183 fix; the ECO stage in place not finished
+     - +22.9
+     - 0
+     - -3.8
+     - 0
+     - 0
+     - 50,205 cells routed (by class in the record)
+     - top8-signoff.rst
 
 Layout pictures
 ---------------

@@ -125,3 +125,41 @@ finds no access to (DRT-1231, seen on untouched nets in such repairs) has
 its net cleared as well in a second try. The routed database still goes
 on unchanged unless the repaired one has no more markers and fewer misses.
 The six-lane top keeps its stage (flow/lib/eco.tcl).
+
+Size by repair class
+--------------------
+
+``make cell-classes`` (flow/check/cell_classes.py) counts a top's cells by
+origin: the synthesized cells that are still there, by their names in the
+synthesis netlist, and every added cell by the class of the step that made
+it, from the tools' and our instance names. A cell of no class fails it,
+as the trunk's register buffers (``clock_registers_*``) did on run 38's
+database before their class was named. The derivative's routed database of
+run 39 against the six-lane top's final database of run 34:
+
+===================================  ===========  ===========
+class                                ksw_top8     ksw_top
+===================================  ===========  ===========
+synthesized                          34,834       31,535
+of which removed by the flow         1,554        1,498
+hold repair                          4,373        5,354
+repair in timing-driven placement    7,072        4,089
+long-wire repeaters                  1,782        932
+slew and load repair                 194          134
+setup repair                         66           89
+port buffers                         1,108        864
+clock tree (tree builder)            1,421        1,124
+clock balance delays                 301          767
+clock trunk                          23           18
+correction row buffers               384          188
+tie cell copies                      201          151
+logic cells in all                   50,205       43,742
+===================================  ===========  ===========
+
+The synthesized counts are the instances of the synthesis netlist, the
+lanes included (8 and 6). The derivative adds 3,299 synthesized cells and
+3,214 more from layout. Most of the growth is
+repair of long wires: the timing-driven placement's repair (+2,983) and
+the long-wire repeaters (+850) drive the key and result streams and the
+broadcast over a spine that is 233 um longer to its far row. Hold repair is
+981 cells smaller, since the top's chains are ordered by clock leaf.
