@@ -874,12 +874,11 @@ and hold after that in a session of its own (flow/ksw_top8/grt.tcl and
 grt_repair.tcl). The top's chains are ordered by clock leaf after the tree
 is built, as the lane's are, with each chain's last flop kept last, since
 its output reaches the scan output through buffers that also drive logic.
-The lane pins stood at about 406 ps on placement estimates and about 440
-ps on global-route wires in run 37 (the lanes' mean of 637.6 ps less the
-lane's own 197.2 ps), over the 350 ps bound; in the six-lane top
-the routed and extracted pins came out 26% under the placement estimate,
-which would give about 300 ps here, but no routed derivative has measured
-them.
+The lane pins stood at about 406 ps on placement estimates and at 399 to
+403 ps on global-route wires (runs 37 and 39), over the 350 ps bound, but
+the estimates read the clock wires as M5 at the platform's resistance. Routed
+and extracted in run 39 they come to 287.4 to 296.3 ps, spread 8.8 ps, as
+the plan's 296 to 326 ps foresaw.
 
 Size at eight lanes
 ~~~~~~~~~~~~~~~~~~~

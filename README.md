@@ -97,13 +97,14 @@ its stage scripts are unchanged since.
 | die, spine, channels | square, 12 um | 504.90 um square, spine 150.90 um, 11.832 um | run 35 floorplan |
 | setup / hold after the tree | 0 ps | -1.1 ps SS / +2.1 ps FF, estimated wires | run 36 |
 | hold repair at the tree | | 6,494 buffers on 3,157 endpoints; 4,086 on 1,179 with the chains ordered by leaf | run 36; run 37 trial |
-| lanes' mean register arrival | | 604.2 ps, placement estimate; 637.6 ps on global-route wires, so the lane pins at about 440 ps against their 350 ps bound | run 36; run 37 trial |
+| lanes' mean register arrival | | 604.2 ps, placement estimate; 637.6 ps on global-route wires | run 36; run 37 trial |
 | SLVT share after the tree | at most 28% | 4.2% of the top's cells | run 36 |
 | global route: overflow, setup / hold | 0, 0 ps | 0; -23.5 ps SS / -5.8 ps FF, estimated wires | run 36 |
 | global route with the leaves balanced on it | 0 ps | +0.3 ps SS / +5.7 ps FF, estimated wires | run 37 trial, from run 36's global route |
 | tree and global route chained, overflow, setup / hold | 0, 0 ps | 0; +8.3 ps SS / +10.0 ps FF, estimated wires | run 38, from run 36's placement |
 | global route in a clean build, overflow, setup / hold | 0, 0 ps | 0; +9.4 ps SS / +9.3 ps FF, estimated wires | run 39 |
 | lane clock pins on global-route wires | | 399.2 to 403.2 ps (six-lane top: 310.9 to 313.0, routed 230.7 to 234.9) | run 39 |
+| lane clock pins, routed and extracted | 350 ps, matched within 20 ps | 287.4 to 296.3 ps, spread 8.8 ps | own lane pin check on run 39's routed database |
 | detailed route, markers | 0 | 0 after 6 iterations, 2 h 26 min at 12 threads | run 39 |
 | routed, extracted, setup / hold | 0 ps | +22.9 ps SS / -3.8 ps FF at one endpoint (a scan input) | run 39, flow's own session |
 | sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
