@@ -105,6 +105,16 @@ north of the middle channel (x 178 to 194 um, y 274 to 292 um), where the
 digit entry, the broadcast root and the correction row buffers meet. The
 route ended clean at 744,481 um of wire and 489,602 vias.
 
+The lane pin check on the routed database and its extraction (``make
+lane-pins PINS_BLOCK=ksw_top8 PINS_DB=build/ksw_top8/6_route.odb
+PINS_SPEF=build/ksw_top8/6_route.spef``), run by hand beside the ECO stage::
+
+   lane clock pins of build/ksw_top8/6_route.odb at SS, extracted (build/ksw_top8/6_route.spef), no derates: 287.4 to 296.3 ps, spread 8.8 ps, limit 350 ps and 20 ps: pass
+
+So the pins came out 27% under their global-route estimate (six-lane top:
+25%), and about 290 ps with the lane's 225 ps leaves the insertion limit
+of 595 ps about 80 ps.
+
 On its extracted parasitics, in the flow's own session, the routed
 database met setup with +22.9 ps at SS and missed hold at one endpoint at
 FF::
