@@ -403,7 +403,7 @@ sign-off run.
      - top8-placement.rst
    * - 39
      - ksw_top8
-     - ``make signoff-ksw_top8`` in a fresh clone (lane from run 34): the lane's six items pass; the top built through detailed routing at 12 threads, the global-route stage again after the GRT-0183 fix; the ECO stage in place not finished
+     - ``make signoff-ksw_top8`` in a fresh clone (lane from run 34): the lane's six items pass; the top built through detailed routing at 12 threads, the global-route stage again after the GRT-0183 fix; the ECO stage in place stopped on DRT-1231 and passed the routed database on; no sign-off verdict
      - +22.9
      - 0
      - -3.8

@@ -173,3 +173,23 @@ repair of long wires: the timing-driven placement's repair (+2,983) and
 the long-wire repeaters (+850) drive the key and result streams and the
 broadcast over a spine that is 233 um longer to its far row. Hold repair is
 981 cells smaller, since the top's chains are ordered by clock leaf.
+
+The in-place ECO
+----------------
+
+The repair session added four hold buffers (``eco: 4 cells added, 4 cells
+placed anew, wires of 0 nets removed``, so the nets on their pins had no
+wires left to clear). The router's first iteration then walked the whole
+die, about as long as the full route's (272 markers at 40%, where the full
+route had 5,141), and its iterations ended at 638 and 637 markers. In the
+third it stopped::
+
+   [ERROR DRT-1231] Pin g_key\[0\].u_key.lane_data\[0\]$_DFF_P_/SE does not have access point
+
+The stage's driver looked for the message in another wording, so it took
+the failure for one it cannot mend and passed the routed database on
+unchanged, with its hold miss, 88 minutes after the stage began. The
+driver now reads both wordings and clears the named pins' nets in a second
+try. That try has not run: the session ended while the top's final stage
+and sign-off items were running on the unrepaired routed database, and
+they were stopped. No verdict of the derivative's sign-off exists.

@@ -47,16 +47,19 @@ if {$hold_before == 0 && $slew_before == 0} {
 }
 
 # The router stops with DRT-1231 on a pin that it finds no access to, even
-# on a net that the repair left alone. Such pins' nets lose their wires too,
-# and the repair runs again, twice at most.
+# on a net that the repair left alone (run 39: the scan enable pin of a key
+# slice register, after three iterations). Such pins' nets lose their wires
+# too, and the repair runs again, twice at most.
 set pins {}
 set repaired 0
 for {set try 1} {$try <= 3 && !$repaired} {incr try} {
     set log $out/logs/6_eco_repair_$try.log
     if {[catch {session flow/ksw_top8/eco_repair.tcl $log ECO_PINS=$pins} message]} {
         set channel [open $log]
-        set found [regexp -all -inline {No access point for (\S+)/(\S+) } [read $channel]]
+        set text [read $channel]
         close $channel
+        set found [concat [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] \
+            [regexp -all -inline {No access point for (\S+)/(\S+) } $text]]
         if {![llength $found]} {
             puts "eco: the repair failed ($message); the routed database goes on unchanged"
             take 6_route

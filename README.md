@@ -79,9 +79,10 @@ clone, the lane from run 34), passed all six of the lane's items and built
 the derivative through detailed routing: no overflow at global route, a
 clean route, and on its extracted parasitics setup met at +22.9 ps SS with
 one hold endpoint at -3.8 ps FF (runs/top8-signoff.rst). Its ECO stage,
-which now repairs the routed database in place, had not finished when the
-session that ran it ended, so the derivative's own sign-off and its own
-checks after layout have not run. The six-lane block is unchanged by it:
+which now repairs the routed database in place, stopped on a pin without
+access (DRT-1231) that its driver did not yet recognise, and the session
+ended before the derivative's sign-off and own checks after layout gave a
+verdict. The six-lane block is unchanged by it:
 its synthesis netlists of both levels, its floorplan, grid and placement
 databases, rebuilt at commit 0112b09, are byte-identical to run 34's, and
 its stage scripts are unchanged since.
