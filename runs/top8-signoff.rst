@@ -188,7 +188,7 @@ third it stopped::
 
 The stage's driver looked for the message in another wording, so it took
 the failure for one it cannot mend and passed the routed database on
-unchanged, with its hold miss, 88 minutes after the stage began. The
+unchanged, with its hold miss, 87 minutes after the stage began. The
 driver now reads both wordings and clears the named pins' nets in a second
 try. That try has not run: the session ended while the top's final stage
 and sign-off items were running on the unrepaired routed database, and
