@@ -97,7 +97,7 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb $(call signature,$(TOP)/signature/route,$(F
 # one and routed again; the derivative repairs them in place
 # (flow/ksw_top8/eco.tcl), since its full route takes two and a half hours
 TOP_ECO_SCRIPT = $(firstword $(wildcard flow/$(TOP_BLOCK)/eco.tcl) flow/lib/eco.tcl)
-TOP_ECO_EXTRA = $(wildcard flow/$(TOP_BLOCK)/eco.tcl flow/$(TOP_BLOCK)/eco_repair.tcl)
+TOP_ECO_EXTRA = $(wildcard flow/$(TOP_BLOCK)/eco.tcl flow/$(TOP_BLOCK)/eco_swap.tcl flow/$(TOP_BLOCK)/eco_repair.tcl)
 
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call signature,$(TOP)/signature/eco,$(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/eco_measure.tcl flow/lib/extract.tcl flow/lib/route.tcl $(TOP_ECO_EXTRA) $(TOP_SETUP) $(TOP_SDC))
 	$(TOP_ENV) $(TOP_PINNED) $(TOP_OPENROAD) -log $(TOP)/logs/6_eco.log $(TOP_ECO_SCRIPT)

@@ -1,12 +1,14 @@
 # ksw_top8 ECO stage: the hold and slew misses of the routed database,
-# measured on its extracted parasitics and repaired on it in place
-# (flow/ksw_top8/eco_repair.tcl)
+# measured on its extracted parasitics and repaired on it, first by swapping
+# the flavour of the cells on each hold-missing path (flow/ksw_top8/
+# eco_swap.tcl), which moves no wire, then, for what is left, by new cells
+# with only their nets routed again (flow/ksw_top8/eco_repair.tcl)
 #
 # The six-lane top's stage (flow/lib/eco.tcl) repairs its global-route
 # database and routes it again in full. The derivative's route takes about
-# two and a half hours (run 39), so here only the nets that the repair
-# changed lose their wires and are routed again. The routed database goes on
-# unchanged unless the repaired one has no more markers and fewer misses.
+# two and a half hours (run 39), so neither step here routes it in full. A
+# step's database is taken only with fewer misses than the one before it,
+# and a rerouted one only with no more markers.
 
 source flow/lib/open.tcl
 set threads $::env(THREADS)
@@ -46,6 +48,27 @@ if {$hold_before == 0 && $slew_before == 0} {
     exit
 }
 
+set before [expr {$setup_before + $hold_before + $slew_before}]
+if {[catch {session flow/ksw_top8/eco_swap.tcl $out/logs/6_eco_swap.log SWAP_FROM=6_route} message]} {
+    puts "eco: the swaps failed ($message)"
+    set after $before
+} else {
+    lassign [misses 6_eco_swap] setup_swap hold_swap slew_swap
+    set after [expr {$setup_swap + $hold_swap + $slew_swap}]
+}
+if {$after < $before && $setup_swap <= $setup_before} {
+    puts "eco: the swapped database has $after misses against $before"
+    set best 6_eco_swap
+    lassign [list $setup_swap $hold_swap $slew_swap] setup_before hold_before slew_before
+} else {
+    puts "eco: the swaps left $after misses against $before, and the routed database goes on"
+    set best 6_route
+}
+if {$hold_before == 0 && $slew_before == 0} {
+    take $best
+    exit
+}
+
 # The router stops with DRT-1231 on a pin that it finds no access to, even
 # on a net that the repair left alone (run 39: the scan enable pin of a key
 # slice register, after three iterations). Such pins' nets lose their wires
@@ -54,15 +77,15 @@ set pins {}
 set repaired 0
 for {set try 1} {$try <= 3 && !$repaired} {incr try} {
     set log $out/logs/6_eco_repair_$try.log
-    if {[catch {session flow/ksw_top8/eco_repair.tcl $log ECO_PINS=$pins} message]} {
+    if {[catch {session flow/ksw_top8/eco_repair.tcl $log ECO_FROM=$best ECO_PINS=$pins} message]} {
         set channel [open $log]
         set text [read $channel]
         close $channel
         set found [concat [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] \
             [regexp -all -inline {No access point for (\S+)/(\S+) } $text]]
         if {![llength $found]} {
-            puts "eco: the repair failed ($message); the routed database goes on unchanged"
-            take 6_route
+            puts "eco: the repair failed ($message); $best goes on"
+            take $best
             exit
         }
         foreach {all inst_name term_name} $found {
@@ -74,8 +97,8 @@ for {set try 1} {$try <= 3 && !$repaired} {incr try} {
     }
 }
 if {!$repaired} {
-    puts "eco: the repair did not route; the routed database goes on unchanged"
-    take 6_route
+    puts "eco: the repair did not route; $best goes on"
+    take $best
     exit
 }
 
@@ -85,8 +108,8 @@ set after [expr {$setup_after + $hold_after + $slew_after}]
 set route_markers [markers 6_route]
 set eco_markers [markers 6_eco_route]
 if {$eco_markers > $route_markers || $after >= $before} {
-    puts "eco: the repaired route has $eco_markers markers and $after misses against $route_markers and $before; the routed database goes on unchanged"
-    take 6_route
+    puts "eco: the repaired route has $eco_markers markers and $after misses against $route_markers and $before; $best goes on"
+    take $best
 } else {
     puts "eco: the repaired route has $eco_markers markers and $after misses against $route_markers and $before, and is taken"
     take 6_eco_route

@@ -3,7 +3,8 @@
 # again (flow/ksw_top8/eco.tcl)
 
 source flow/lib/open.tcl
-read_stage 6_route
+set from $::env(ECO_FROM)
+read_stage $from
 read_constraints
 set_flow_parasitics
 set_flow_dont_use
@@ -12,7 +13,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/6_route.spef
+    read_spef -corner $corner $out/$from.spef
 }
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
