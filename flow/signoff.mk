@@ -112,6 +112,25 @@ signoff:
 signoff-ksw_top8:
 	$(MAKE) signoff TOP_BLOCK=ksw_top8
 
+# The same run in two parts on one build folder, the lane with its items and
+# then the top with its items, for a run longer than a working session, as
+# the derivative's is (runs 39 to 41). The summary's wall time then spans
+# both.
+.PHONY: signoff-part-lane signoff-part-top
+
+signoff-part-lane:
+	rm -rf $(OWN)
+	mkdir -p $(OWN)
+	date +%s > $(OWN)/start
+	$(MAKE) kit
+	$(MAKE) lane-gds
+	$(MAKE) lane-views
+	$(MAKE) signoff-lane-side
+
+signoff-part-top:
+	$(MAKE) signoff-top-side
+	$(MAKE) signoff-summary
+
 signoff-lane-side:
 	-$(MAKE) -j 1 $(addprefix signoff-item-,$(SIGNOFF_LANE_SIDE))
 

@@ -411,6 +411,26 @@ sign-off run.
      - 0
      - 50,205 cells routed (by class in the record)
      - top8-signoff.rst
+   * - 40
+     - ksw_top8
+     - the top's side of run 39 again at 11c5063 (ECO stage by flavour, final, GDS, sign-off items); the top's sign-off first killed for memory beside the lane router of run 41, then run alone
+     - +22.9 top, +4.4 flat
+     - 0
+     - +1.6 top, +3.2 flat
+     - 0
+     - 0
+     - own checks 11 of 11; top sign-off fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most
+     - top8-signoff.rst
+   * - 41
+     - both
+     - ``make signoff-ksw_top8`` in two parts on a fresh clone: the lane and its items at bf81e77 (4 h 7 min on 3 to 15 cores beside run 40), the top through global routing at 11c5063
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane items 6 of 6 (lane SIGNOFF PASS, 29 checks), lane databases and views byte-identical to run 34's; the top's synthesis differs from run 39's in net names only; the top's part stopped at global routing
+     - top8-signoff.rst
 
 Layout pictures
 ---------------

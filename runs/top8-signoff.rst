@@ -193,3 +193,121 @@ driver now reads both wordings and clears the named pins' nets in a second
 try. That try has not run: the session ended while the top's final stage
 and sign-off items were running on the unrepaired routed database, and
 they were stopped. No verdict of the derivative's sign-off exists.
+
+Run 40: the ECO by flavour and the sign-off items
+-------------------------------------------------
+
+The in-place route's 637 markers did not fall from one iteration to the
+next, and the router had read the guides of every net and run track
+assignment on all of them (208,472 vertical wires), so it was in effect
+the full route with the old wires in its way. The markers were all metal
+spacing on M1 and M2 (268 and 369). Their cause was not found.
+
+A hold miss of a few picoseconds does not need new wires, though. The
+kit's flavours of one cell share their layout, pins and footprint, so a
+cell on the missing path can take the next slower threshold voltage in
+place and every wire stays as it is. The derivative's ECO stage now does
+that first (flow/ksw_top8/eco_swap.tcl): for every endpoint under the
+ECO hold margin of 5 ps at FF, each combinational cell driving its data
+path goes from SLVT to LVT or from LVT to RVT, and the swaps of an
+endpoint are undone if a path through one of the cells falls under the
+setup margin at SS or a slew limit is newly broken. RVT, which otherwise
+serves only the RTL's clock gates, is not given to the resizer. The
+in-place reroute stays behind it for what the swaps leave.
+
+Run 40 is the top's side of the sign-off run again on run 39's build at
+commit 11c5063 (``make signoff-top-side TOP_BLOCK=ksw_top8``): make kept
+every stage up to the routed database and ran the ECO stage, final, GDS
+and the derivative's items. The swaps took 3 minutes and the stage 13::
+
+   eco swap: hold34371 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R for g_result[1].u_result.u_lane_slice.skid_data[3]$_DFF_P_/SI
+   eco swap: input31037 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R for g_result[1].u_result.u_lane_slice.skid_data[3]$_DFF_P_/SI
+   eco swap: wire23549 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_R for g_lane[1].u_lane/scan_in[0]
+   eco swap: wire23547 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_R for g_lane[1].u_lane/scan_in[2]
+   eco swap: 4 cells swapped, 0 hold endpoints left
+   eco: 6_eco_swap misses setup at 0 endpoints, hold at 0, slew at 0 pins
+
+=====================  ======================  ======================
+flow's session         routed (run 39)         after the swaps
+=====================  ======================  ======================
+setup, SS              +22.9 ps                +22.9 ps
+hold, FF               -3.8 ps, 1 endpoint     +1.6 ps
+skid_data[3] path      -3.8 ps                 +1.6 ps (data path
+                                               +5.4 ps)
+=====================  ======================  ======================
+
+The two other swapped cells are long-wire repeaters on scan inputs into
+lane 1, which stood at +2.9 and +3.5 ps, under the margin. +1.6 ps is less
+than the ECO margin: both cells of the worst path were at RVT already,
+and more delay there needs a new cell and its wires.
+
+Every own check of the derivative then ran on the final database and
+passed (``make signoff-summary TOP_BLOCK=ksw_top8``):
+
+======================  ===============================================
+item                    result
+======================  ===============================================
+flat timing             setup +4.4 ps SS, hold +3.2 ps FF (func); shift
+                        passes; insertion 426.8 to 510.4 ps at SS, skew
+                        83.6 ps over 53,089 clock pins
+lane pins               287.4 to 296.3 ps, spread 8.8 ps (350 ps, 20 ps)
+SLVT share              lane 2.28%, top 3.78%, block 2.43%
+top floorplan           504.90 um square, channels 11.832 um, 3,040 lane
+                        pin shapes on the top's tracks
+withdrawn shape         none of 214 files names it
+scan shift, top         37 chains, 53,173 flops, no wrong bit
+lane items              as in run 39
+======================  ===============================================
+
+The derivative's sign-off was first killed by the kernel for memory at 24
+GB, 17 minutes in, beside the lane router of run 41 (21 GB). Run alone
+afterwards (``make signoff-item-signoff-ksw_top8 TOP_BLOCK=ksw_top8``), it
+passed every group but one::
+
+   FAIL  clocks       14 of 16 items passed, 5254 s
+           fail slew/func/TT: 151.91 ps (at most 60), grant_delay[1]$_SDFF_PP0_/CLK; 33 of 8057 pins over
+           fail slew/shift/TT: 151.91 ps (at most 60), grant_delay[1]$_SDFF_PP0_/CLK; 33 of 8057 pins over
+
+The 33 pins sit on six leaf nets of the row register trees, the trees
+that gather the top's ungated registers of each row: the sequencer's
+command registers, the key grant delay, the result and key slices'
+control registers and the digit input's indices. In the six-lane top
+those registers stand in a spine of 45 um. In the derivative's 151 um
+spine the leaves spread over up to 136 x 37 um, and the worst of them
+(net33038, 12 registers over 64 x 41 um behind a repair buffer) has
+5.2 kOhm of wire for 22.4 fF. Its driver switches in 12 ps, and its far
+registers see 153.7 ps at SS on the extracted parasitics. Our own
+estimate of the register clock pins shows it at every stage:
+
+==============  ===========  =============  ==============
+stage           worst, SS    pins over 60   pins over 45
+==============  ===========  =============  ==============
+tree            156.2 ps     26             51
+global route    202.5 ps     56             64
+==============  ===========  =============  ==============
+
+(placement and global-route estimates, run 39's databases). No stage
+judged clock slew at the registers, and the tree stage's wire repair
+splits clock nets only over 151 um. The fix belongs in the derivative's
+tree stage, shorter leaf wires, judged at global route on the same figure.
+It was not made in this run, and both misses stand in signoff/pending.
+
+Run 41: a clean run in two parts
+--------------------------------
+
+The derivative's whole run is longer than a working session (run 39's top
+took 3 h 40 min from synthesis to the routed database, and its ECO stage,
+final stage and sign-off about 2 h 30 min more), so it runs in two parts on one fresh
+clone and build folder: ``make signoff-part-lane`` and then ``make
+signoff-part-top``, both with ``TOP_BLOCK=ksw_top8``. Run 41's lane part
+ran at bf81e77 by hand in the same steps, on 3 to 15 cores beside run 40,
+in 4 h 7 min. Its lane synthesis, placement, tree, routed and final
+databases and its LEF and Liberty views came out byte-identical to run
+34's, and all six lane items passed (lane SIGNOFF PASS with 29 checks).
+
+The top's part started at 11c5063. Its synthesis has the same cells per
+unit as run 39's and, with the internal net numbers taken out, the same
+netlist, but other net numbers, so its placement differs from run 39's and
+its route will too. The part was stopped at global routing, since the
+clock slew fix changes the tree stage. The next run of the top's part
+starts from the tree stage of that fix.

@@ -76,13 +76,17 @@ streams and 15 primes and P, on the same `ksw_lane` database and views. It
 is **not signed off**. Its function side passes the sign-off groups that
 need only the sources. Run 39, the first `make signoff-ksw_top8` (a fresh
 clone, the lane from run 34), passed all six of the lane's items and built
-the derivative through detailed routing: no overflow at global route, a
-clean route, and on its extracted parasitics setup met at +22.9 ps SS with
-one hold endpoint at -3.8 ps FF (runs/top8-signoff.rst). Its ECO stage,
-which now repairs the routed database in place, stopped on a pin without
-access (DRT-1231) that its driver did not yet recognise, and the session
-ended before the derivative's sign-off and own checks after layout gave a
-verdict. The six-lane block is unchanged by it:
+the derivative through detailed routing, with one hold endpoint at -3.8 ps
+FF on the routed database. Run 40 took that build on at commit 11c5063: the
+ECO stage gave the cells of the missing paths the next slower threshold
+voltage in place (four cells, no wire moved) and left no miss, and every
+one of the project's eleven own checks passed on the final database, flat
+timing across both levels among them. The derivative's sign-off fails one
+group, clocks: 33 register clock pins of the top read more than the 60 ps
+limit of clock slew at TT, 151.9 ps at most, on the leaves of the register
+trees that gather the spine's few ungated registers over up to 136 um
+(runs/top8-signoff.rst, signoff/pending). Run 41, the clean run in two
+parts, has passed the lane's part. The six-lane block is unchanged by it:
 its synthesis netlists of both levels, its floorplan, grid and placement
 databases, rebuilt at commit 0112b09, are byte-identical to run 34's, and
 its stage scripts are unchanged since.
@@ -108,13 +112,21 @@ its stage scripts are unchanged since.
 | lane clock pins, routed and extracted | 350 ps, matched within 20 ps | 287.4 to 296.3 ps, spread 8.8 ps | own lane pin check on run 39's routed database |
 | detailed route, markers | 0 | 0 after 6 iterations, 2 h 26 min at 12 threads | run 39 |
 | routed, extracted, setup / hold | 0 ps | +22.9 ps SS / -3.8 ps FF at one endpoint (a scan input) | run 39, flow's own session |
-| sign-off, IR drop, flat timing, lane pins | SIGNOFF PASS, 2%, 595 / 100 ps, 350 ps | not run | |
+| ECO by flavour, routed and extracted, setup / hold | 0 ps | +22.9 ps SS / +1.6 ps FF, 4 cells swapped | run 40, flow's own session |
+| top sign-off | SIGNOFF PASS | fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most; every other group passes | run 40, 11c5063 |
+| lane clock pins, final | 350 ps, matched within 20 ps | 287.4 to 296.3 ps, spread 8.8 ps | own lane pin check, run 40 |
+| insertion delay, skew | 595 ps, 100 ps | 510.4 ps, 83.6 ps | own flat timing, SS, run 40 |
+| setup / hold across both levels | 0 ps | +4.4 ps SS / +3.2 ps FF | own flat timing, extracted, run 40 |
+| SLVT share | at most 28% of cells | lane 2.28%, top 3.78%, whole block 2.43% | own SLVT check, run 40 |
+| scan shift, every chain | no wrong bit | 37 chains, 53,173 flops | own scan shift simulation, run 40 |
+| lane items of a clean run | pass | 6 of 6, lane SIGNOFF PASS with 29 checks | run 41, lane part, bf81e77 |
 
 `make top8-STAGE` runs one stage of the derivative in build/ksw_top8 (after
 `make lane-views`), and `make signoff-ksw_top8` is its whole sign-off run
 from a clean checkout, with the lane's sign-off and the own checks at eight
-lanes. Run 39 is the first such run, and it has not reached the sign-off
-items. `make views-ksw_top8` and `make pin-order-ksw_top8` write the
+lanes, or, for a run longer than a working session, `make signoff-part-lane`
+and then `make signoff-part-top` with `TOP_BLOCK=ksw_top8` on the same
+build folder. `make views-ksw_top8` and `make pin-order-ksw_top8` write the
 derivative's hand-off views (build/views-ksw_top8) and pin order
 (doc/pin_order_ksw_top8.rst) from its final database; neither has been run
 on one yet. `make cell-classes` counts a top's cells by origin: synthesized,
