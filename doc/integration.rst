@@ -530,5 +530,9 @@ derivative's hand-off set into ``build/views-ksw_top8/ksw_top8/`` and
 order (doc/pin_order_ksw_top8.rst). The derivative is not signed off yet,
 so neither has been made from a final database, and the figures of the
 sections above (mean clock arrivals, power, IR drop, constraint checks)
-have no counterpart at eight lanes yet. The runs so far are in the run
-table (runs 35 to 39).
+have no counterpart at eight lanes yet. On the final database of run 40,
+which misses the clock slew limit at TT on 33 register clock pins, flat
+timing reads core_clk from 426.8 to 510.4 ps at SS over every register and
+memory clock pin (skew 83.6 ps) and from 308.3 to 362.3 ps at FF, and the
+lane clock pins 287.4 to 296.3 ps at SS. The runs so far are in the run
+table (runs 35 to 42).

@@ -429,7 +429,17 @@ sign-off run.
      - 
      - 
      - 
-     - lane items 6 of 6 (lane SIGNOFF PASS, 29 checks), lane databases and views byte-identical to run 34's; the top's synthesis differs from run 39's in net names only; the top's part stopped at global routing
+     - lane items 6 of 6 (lane SIGNOFF PASS, 29 checks), lane databases and views byte-identical to run 34's; the top's synthesis differs from run 39's in net names only; the top's part stopped in its global-route stage
+     - top8-signoff.rst
+   * - 42
+     - ksw_top8
+     - trial from run 39's placement: tree stage with a second wire repair of the tree nets at 50 um (dropped)
+     - -83.2
+     - -321.6
+     - +5.6
+     -
+     -
+     - register clock pin slew 49.9 ps at SS estimated (run 39: 156.2), setup broken by the later leaves
      - top8-signoff.rst
 
 Layout pictures

@@ -292,6 +292,33 @@ splits clock nets only over 151 um. The fix belongs in the derivative's
 tree stage, shorter leaf wires, judged at global route on the same figure.
 It was not made in this run, and both misses stand in signoff/pending.
 
+Run 42 tried the simplest form of it, from run 39's placement in a build
+folder of its own: after the six-lane tree script, a second wire repair
+(``repair_clock_nets -max_wire_length 50``) on the tree nets, with the
+trunk opened for it and its buffers on the trunk taken out again. The
+repair first stopped on the kept trunk (``RSZ-3006 Failed to insert buffer
+before loads for net clock_entry_net``, with the trunk's nets and then its
+cells kept), and ran once both were opened. On the placement estimate it
+mended the slew and broke setup:
+
+==============================  ===========  ===========
+tree stage, SS, estimated       run 39       run 42
+==============================  ===========  ===========
+worst register clock pin slew   156.2 ps     49.9 ps
+register clock pins over 60 ps  26           0
+setup                           -1.8 ps      -83.2 ps
+hold                            +8.6 ps FF   +5.6 ps FF
+==============================  ===========  ===========
+
+The repeaters stand in series with the leaf drivers, so every split leaf
+came later, and with them the register nearest the mean that the port
+budgets count from (606.7 ps before, 682.6 ps after, on the path from
+``result_ready[0]``), which took the input paths to the result edge slices'
+clock gates 80 ps over. The repair in series is dropped. A split in
+parallel keeps the latency: the leaf driver copied once for each group of
+its registers, each copy at its group's median and on the same input net.
+That is the next trial, judged at global route.
+
 Run 41: a clean run in two parts
 --------------------------------
 
@@ -308,6 +335,6 @@ databases and its LEF and Liberty views came out byte-identical to run
 The top's part started at 11c5063. Its synthesis has the same cells per
 unit as run 39's and, with the internal net numbers taken out, the same
 netlist, but other net numbers, so its placement differs from run 39's and
-its route will too. The part was stopped at global routing, since the
+its route will too. The part was stopped in its global-route stage, since the
 clock slew fix changes the tree stage. The next run of the top's part
 starts from the tree stage of that fix.
