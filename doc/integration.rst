@@ -535,4 +535,4 @@ which misses the clock slew limit at TT on 33 register clock pins, flat
 timing reads core_clk from 426.8 to 510.4 ps at SS over every register and
 memory clock pin (skew 83.6 ps) and from 308.3 to 362.3 ps at FF, and the
 lane clock pins 287.4 to 296.3 ps at SS. The runs so far are in the run
-table (runs 35 to 42).
+table (runs 35 to 43).

@@ -441,6 +441,16 @@ sign-off run.
      -
      - register clock pin slew 49.9 ps at SS estimated (run 39: 156.2), setup broken by the later leaves
      - top8-signoff.rst
+   * - 43
+     - ksw_top8
+     - trial from run 39's placement: tree stage with wide register-only leaves split in parallel at 40 um (to be extended)
+     - -1.8
+     - -2.1
+     - +8.6
+     -
+     -
+     - register clock pin slew 105.3 ps at SS estimated, 15 pins over 60 ps (run 39: 156.2, 26)
+     - top8-signoff.rst
 
 Layout pictures
 ---------------

@@ -317,7 +317,26 @@ budgets count from (606.7 ps before, 682.6 ps after, on the path from
 clock gates 80 ps over. The repair in series is dropped. A split in
 parallel keeps the latency: the leaf driver copied once for each group of
 its registers, each copy at its group's median and on the same input net.
-That is the next trial, judged at global route.
+Run 43 tried it at the tree stage, again from run 39's placement: each
+leaf driver whose loads are all registers is copied until no group of its
+registers spans more than 40 um, the groups halved along their longer
+side. Only one leaf qualified (``leaf wire33047 split into 3 over 12
+registers``), since the other wide leaves also drive clock gates or
+buffers. Setup stayed at -1.8 ps SS and hold at +8.6 ps FF, and the
+sequencer and grant registers left the list:
+
+==============================  ===========  ===========
+tree stage, SS, estimated       run 39       run 43
+==============================  ===========  ===========
+worst register clock pin slew   156.2 ps     105.3 ps
+register clock pins over 60 ps  26           15
+==============================  ===========  ===========
+
+The worst pins are now the key and result slices' control registers
+(``g_key[2].u_key.lane_valid``, ``g_result[4].u_result.u_edge_slice.in_ready``)
+on leaves shared with clock gates. The split is to be extended to such
+mixed leaves, moving only their registers, and judged at global route;
+the trial's script is not part of the flow yet.
 
 Run 41: a clean run in two parts
 --------------------------------
