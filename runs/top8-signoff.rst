@@ -262,7 +262,10 @@ lane items              as in run 39
 The derivative's sign-off was first killed by the kernel for memory at 24
 GB, 17 minutes in, beside the lane router of run 41 (21 GB). Run alone
 afterwards (``make signoff-item-signoff-ksw_top8 TOP_BLOCK=ksw_top8``), it
-passed every group but one::
+was stopped at the session's end, 2 h 45 min in, before its DRC, IR drop,
+levels, goals, faults and record groups had reported. Of the 25 groups
+that had (frozen, rebuilt and antenna do not apply), every one passed but
+clocks::
 
    FAIL  clocks       14 of 16 items passed, 5254 s
            fail slew/func/TT: 151.91 ps (at most 60), grant_delay[1]$_SDFF_PP0_/CLK; 33 of 8057 pins over

@@ -81,12 +81,15 @@ FF on the routed database. Run 40 took that build on at commit 11c5063: the
 ECO stage gave the cells of the missing paths the next slower threshold
 voltage in place (four cells, no wire moved) and left no miss, and every
 one of the project's eleven own checks passed on the final database, flat
-timing across both levels among them. The derivative's sign-off fails one
-group, clocks: 33 register clock pins of the top read more than the 60 ps
+timing across both levels among them. The derivative's sign-off, stopped
+before its DRC, IR drop and level checks had reported, fails one group
+so far, clocks: 33 register clock pins of the top read more than the 60 ps
 limit of clock slew at TT, 151.9 ps at most, on the leaves of the register
 trees that gather the spine's few ungated registers over up to 136 um
-(runs/top8-signoff.rst, signoff/pending). Run 41, the clean run in two
-parts, has passed the lane's part. The six-lane block is unchanged by it:
+(runs/top8-signoff.rst, signoff/pending). Two trials at the tree stage
+(runs 42 and 43) point to the fix, a parallel split of the wide leaves,
+which is not yet in the flow. Run 41, the clean run in two parts, has
+passed the lane's part. The six-lane block is unchanged by it:
 its synthesis netlists of both levels, its floorplan, grid and placement
 databases, rebuilt at commit 0112b09, are byte-identical to run 34's, and
 its stage scripts are unchanged since.
@@ -113,7 +116,7 @@ its stage scripts are unchanged since.
 | detailed route, markers | 0 | 0 after 6 iterations, 2 h 26 min at 12 threads | run 39 |
 | routed, extracted, setup / hold | 0 ps | +22.9 ps SS / -3.8 ps FF at one endpoint (a scan input) | run 39, flow's own session |
 | ECO by flavour, routed and extracted, setup / hold | 0 ps | +22.9 ps SS / +1.6 ps FF, 4 cells swapped | run 40, flow's own session |
-| top sign-off | SIGNOFF PASS | fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most; every other group passes | run 40, 11c5063 |
+| top sign-off | SIGNOFF PASS | fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most; the 24 other groups that reported passed (three do not apply), and drc, ir and the level checks had not reported when the run was stopped | run 40, 11c5063 |
 | lane clock pins, final | 350 ps, matched within 20 ps | 287.4 to 296.3 ps, spread 8.8 ps | own lane pin check, run 40 |
 | insertion delay, skew | 595 ps, 100 ps | 510.4 ps, 83.6 ps | own flat timing, SS, run 40 |
 | setup / hold across both levels | 0 ps | +4.4 ps SS / +3.2 ps FF | own flat timing, extracted, run 40 |
