@@ -271,6 +271,10 @@ clocks::
            fail slew/func/TT: 151.91 ps (at most 60), grant_delay[1]$_SDFF_PP0_/CLK; 33 of 8057 pins over
            fail slew/shift/TT: 151.91 ps (at most 60), grant_delay[1]$_SDFF_PP0_/CLK; 33 of 8057 pins over
 
+Its slack group read setup +22.9 ps SS and hold +3.2 ps FF in the
+functional mode (its timing reports), against +1.6 ps in the flow's own
+session after the swaps.
+
 The 33 pins sit on six leaf nets of the row register trees, the trees
 that gather the top's ungated registers of each row: the sequencer's
 command registers, the key grant delay, the result and key slices'

@@ -117,6 +117,7 @@ its stage scripts are unchanged since.
 | routed, extracted, setup / hold | 0 ps | +22.9 ps SS / -3.8 ps FF at one endpoint (a scan input) | run 39, flow's own session |
 | ECO by flavour, routed and extracted, setup / hold | 0 ps | +22.9 ps SS / +1.6 ps FF, 4 cells swapped | run 40, flow's own session |
 | top sign-off | SIGNOFF PASS | fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most; the 24 other groups that reported passed (three do not apply), and drc, ir and the level checks had not reported when the run was stopped | run 40, 11c5063 |
+| top setup / hold slack, extracted | 0 ps | +22.9 ps SS / +3.2 ps FF (slack group passes) | top sign-off, run 40 |
 | lane clock pins, final | 350 ps, matched within 20 ps | 287.4 to 296.3 ps, spread 8.8 ps | own lane pin check, run 40 |
 | insertion delay, skew | 595 ps, 100 ps | 510.4 ps, 83.6 ps | own flat timing, SS, run 40 |
 | setup / hold across both levels | 0 ps | +4.4 ps SS / +3.2 ps FF | own flat timing, extracted, run 40 |
