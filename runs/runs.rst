@@ -419,7 +419,7 @@ sign-off run.
      - +1.6 top, +3.2 flat
      - 0
      - 0
-     - own checks 11 of 11; top sign-off fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most
+     - own checks 11 of 11; top sign-off 27 groups pass, fails clocks (33 register clock pins over 60 ps at TT, 151.9 ps at most), ir (a VSS feed point on no VSS wire) and record
      - top8-signoff.rst
    * - 41
      - both

@@ -262,10 +262,18 @@ lane items              as in run 39
 The derivative's sign-off was first killed by the kernel for memory at 24
 GB, 17 minutes in, beside the lane router of run 41 (21 GB). Run alone
 afterwards (``make signoff-item-signoff-ksw_top8 TOP_BLOCK=ksw_top8``), it
-was stopped at the session's end, 2 h 45 min in, before its DRC, IR drop,
-levels, goals, faults and record groups had reported. Of the 25 groups
-that had (frozen, rebuilt and antenna do not apply), every one passed but
-clocks::
+took 2 h 58 min and gave SIGNOFF FAIL with 27 groups passed (DRC, LVS,
+routing and power among them) and three failed::
+
+   ERROR ir           1 of 2 items passed, 6747 s
+           error drop/VSS: power.sources: ['M9', 34.95, 34.95] lies on no wire of VSS
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ksw_top8: run once with --record, and commit it
+
+The VSS feed points of signoff/ksw_top8.power.toml, which make top8-power
+writes from the grid stage, are to be checked against the derivative's VSS
+straps; VDD's 841 points passed. The record row waits for a run whose
+figures stand. The third failure is clock slew::
 
    FAIL  clocks       14 of 16 items passed, 5254 s
            fail slew/func/TT: 151.91 ps (at most 60), grant_delay[1]$_SDFF_PP0_/CLK; 33 of 8057 pins over

@@ -81,9 +81,10 @@ FF on the routed database. Run 40 took that build on at commit 11c5063: the
 ECO stage gave the cells of the missing paths the next slower threshold
 voltage in place (four cells, no wire moved) and left no miss, and every
 one of the project's eleven own checks passed on the final database, flat
-timing across both levels among them. The derivative's sign-off, stopped
-before its DRC, IR drop and level checks had reported, fails one group
-so far, clocks: 33 register clock pins of the top read more than the 60 ps
+timing across both levels among them. The derivative's sign-off passes
+27 groups and fails three: ir, since one VSS feed point of its power
+configuration lies on no VSS wire, record, since runs/signoff.csv has no
+row for it yet, and clocks: 33 register clock pins of the top read more than the 60 ps
 limit of clock slew at TT, 151.9 ps at most, on the leaves of the register
 trees that gather the spine's few ungated registers over up to 136 um
 (runs/top8-signoff.rst, signoff/pending). Two trials at the tree stage
@@ -116,7 +117,7 @@ its stage scripts are unchanged since.
 | detailed route, markers | 0 | 0 after 6 iterations, 2 h 26 min at 12 threads | run 39 |
 | routed, extracted, setup / hold | 0 ps | +22.9 ps SS / -3.8 ps FF at one endpoint (a scan input) | run 39, flow's own session |
 | ECO by flavour, routed and extracted, setup / hold | 0 ps | +22.9 ps SS / +1.6 ps FF, 4 cells swapped | run 40, flow's own session |
-| top sign-off | SIGNOFF PASS | fails clocks: 33 register clock pins over 60 ps at TT, 151.9 ps at most; the 24 other groups that reported passed (three do not apply), and drc, ir and the level checks had not reported when the run was stopped | run 40, 11c5063 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 groups pass (DRC among them); fails clocks (33 register clock pins over 60 ps at TT, 151.9 ps at most), ir (a VSS feed point on no VSS wire) and record (no row in runs/signoff.csv yet) | run 40, 11c5063 |
 | top setup / hold slack, extracted | 0 ps | +22.9 ps SS / +3.2 ps FF (slack group passes) | top sign-off, run 40 |
 | lane clock pins, final | 350 ps, matched within 20 ps | 287.4 to 296.3 ps, spread 8.8 ps | own lane pin check, run 40 |
 | insertion delay, skew | 595 ps, 100 ps | 510.4 ps, 83.6 ps | own flat timing, SS, run 40 |
