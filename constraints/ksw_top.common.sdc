@@ -121,9 +121,10 @@ set_false_path -hold -from $apb_launch -to $core_capture
 
 # Core to APB crossing
 # ack and core_up (the core domain's out-of-reset flag) cross through two-flop
-# synchronizers. The read data and error flag change with ack and are taken
-# into PRDATA and PSLVERR only after the synchronized ack has risen, two
-# apb_clk edges later. The same one-period bound, and no hold check.
+# synchronizers. The read data and error flag are written on the edge that
+# raises ack and then hold, through a core reset too, until the next access.
+# They are taken into PRDATA and PSLVERR only after the synchronized ack has
+# risen, two apb_clk edges later. The same one-period bound, and no hold check.
 set core_launch [crossing_pins {u_regs.ack*/CLK u_regs.core_up*/CLK}]
 set apb_capture [crossing_pins {u_apb.u_ack_sync.meta*/D u_apb.u_core_up_sync.meta*/D u_apb.apb_prdata*/D u_apb.apb_pslverr*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $core_launch -to $apb_capture

@@ -1,7 +1,7 @@
 // Digit input: port registers at the west edge and a small buffer in front of
 // the sequencer. The port takes coefficients only for passes that have been
 // opened, 128 for each opening, and only while the buffer has room for a word
-// that may be on the port in the current cycle.
+// taken at the port in the current cycle.
 module ksw_top_digit (
   input  logic        core_clk,
   input  logic        reset_active,
@@ -34,6 +34,8 @@ module ksw_top_digit (
   logic [INDEX-1:0] read_index;
   logic [31:0]      entry [DEPTH];
   logic [DEPTH-1:0] entry_clk;
+  logic             room_after_word;
+  logic             room_without_word;
 
   // port registers
   ksw_clock_gate u_port_gate (
@@ -123,13 +125,23 @@ module ksw_top_digit (
     end
   end
 
+  // next ready
+  // Only a word that is really taken in this cycle (valid and ready) counts
+  // against the room. Counting every ready cycle would make ready alternate at
+  // the last slot, and a source with valid in the other phase would never meet
+  // it.
+  assign room_without_word = (count_next < 4'(DEPTH)) && (allowance_next != 8'd0);
+  assign room_after_word = (count_next < 4'(DEPTH - 1)) && (allowance_next > 8'd1);
+
   // port_reset asserts one edge before reset_active and releases with it, so
   // that no word is taken in a cycle in which the buffer is in reset.
   always_ff @(posedge core_clk) begin
     if (port_reset) begin
       digit_ready <= 1'b0;
+    end else if (digit_valid && digit_ready) begin
+      digit_ready <= room_after_word;
     end else begin
-      digit_ready <= (count_next + {3'd0, digit_ready} < 4'(DEPTH)) && (allowance_next > {7'd0, digit_ready});
+      digit_ready <= room_without_word;
     end
   end
 

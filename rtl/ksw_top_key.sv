@@ -1,7 +1,7 @@
 // Key stream of one lane: port registers at the north edge, a fixed pipe with
 // no back-pressure to the lane, and the flow control of the lane's two key
 // banks. key_ready is high only while granted bank space is left, counting a
-// word that may be on the port in the current cycle as taken.
+// word taken at the port in the current cycle.
 module ksw_top_key (
   input  logic        core_clk,
   input  logic        reset_active,
@@ -34,6 +34,8 @@ module ksw_top_key (
   logic [9:0]        space_next;
   logic [7:0]        fill;
   logic [1:0]        full_banks;
+  logic              space_after_word;
+  logic              space_without_word;
 
   // port registers
   ksw_clock_gate u_port_gate (
@@ -115,13 +117,20 @@ module ksw_top_key (
     end
   end
 
+  // next ready, counting only a word really taken in this cycle, as for the
+  // digit port
+  assign space_without_word = (space_next != 10'd0);
+  assign space_after_word = (space_next > 10'd1);
+
   // port_reset asserts one edge before reset_active and releases with it, so
   // that no word is taken in a cycle in which the pipe is in reset.
   always_ff @(posedge core_clk) begin
     if (port_reset) begin
       key_ready <= 1'b0;
+    end else if (key_valid && key_ready) begin
+      key_ready <= space_after_word;
     end else begin
-      key_ready <= (space_next > {9'd0, key_ready});
+      key_ready <= space_without_word;
     end
   end
 

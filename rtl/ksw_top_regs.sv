@@ -176,8 +176,10 @@ module ksw_top_regs #(
       REG_ID: begin
         read_data = ID_VALUE;
       end
+      // DONE is read from run_done in the cycle in which busy has fallen and
+      // done is not yet set, so that no read sees both bits clear.
       REG_STATUS: begin
-        read_data = {30'd0, done, busy};
+        read_data = {30'd0, done | run_done, busy};
       end
       REG_DIGITS: begin
         read_data = {28'd0, digits};
@@ -212,8 +214,6 @@ module ksw_top_regs #(
       state <= IDLE;
       armed <= 1'b0;
       ack <= 1'b0;
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
       core_up <= 1'b0;
     end else begin
       core_up <= 1'b1;
@@ -235,13 +235,6 @@ module ksw_top_regs #(
         EXECUTE: begin
           state <= ACK;
           ack <= 1'b1;
-          if (access_write) begin
-            ack_error <= !write_ok;
-            ack_rdata <= '0;
-          end else begin
-            ack_error <= address_bad;
-            ack_rdata <= address_bad ? 32'd0 : read_data;
-          end
         end
 
         ACK: begin
@@ -256,6 +249,23 @@ module ksw_top_regs #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // answer
+  // The read data and error flag are written with ack and are kept through a
+  // core reset. The APB side can still take them after the reset has cleared
+  // ack, for an access that the core performed before it, and must then see
+  // that access's own answer.
+  always_ff @(posedge core_clk) begin
+    if (state == EXECUTE) begin
+      if (access_write) begin
+        ack_error <= !write_ok;
+        ack_rdata <= '0;
+      end else begin
+        ack_error <= address_bad;
+        ack_rdata <= address_bad ? 32'd0 : read_data;
+      end
     end
   end
 

@@ -75,7 +75,7 @@ reason = "four-phase handshake request, acknowledge and core-reset indicator"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_*", "u_regs.ack_rdata*", "u_regs.ack_error"]
-reason = "held APB address, write data and strobes, taken in the core once the request is synchronized, and the held read data and error, taken in the APB domain once the acknowledge is synchronized"
+reason = "held APB address, write data and strobes, taken in the core once the request is synchronized, and the read data and error, written with the acknowledge and held through a core reset until the next access, taken in the APB domain once the acknowledge is synchronized"
 
 # structure
 [[allow]]
