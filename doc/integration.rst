@@ -455,9 +455,11 @@ writes them, with every pin named:
        ``u_apb.u_core_up_sync.meta*``, ``u_apb.apb_prdata*`` and
        ``u_apb.apb_pslverr*``
      - The acknowledge and the core's out-of-reset flag cross through
-       two-flop synchronizers. The read data and error flag change with the
-       acknowledge and are taken into PRDATA and PSLVERR only after the
-       synchronized acknowledge has risen, two apb_clk edges later.
+       two-flop synchronizers. The read data and error flag are written on
+       the edge that raises the acknowledge and hold, through a core reset
+       too, until the next access. They are taken into PRDATA and PSLVERR
+       only after the synchronized acknowledge has risen, two apb_clk edges
+       later.
    * - ``ksw_lane.common.sdc``
      - ``set_timing_derate`` of 0.90 early and 1.10 late on the SRAM cells
      - The SRAMs have only a typical timing view, so their delays get 10%

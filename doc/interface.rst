@@ -86,16 +86,20 @@ Each tile gives, on result stream ``n`` for ``n >= 1``, 256 words in the order
 (c127, a). The words of lane ``n`` come from its moduli ``2n`` and ``2n+1``.
 Streams are independent: a low ``result_ready`` on one stream does not stop
 the others at once, but it stops the next mod-down pass once that lane's result
-buffer has no room, and so in time every stream.
+buffer has no room, and so in time every stream. A lane's result buffer holds
+44 words, 40 in the lane and 4 in the top.
 
 Run
 ~~~
 
 Software writes the constants, DIGITS and TILES, and then writes START. The
 block sets BUSY, takes the streams, and clears BUSY and sets DONE when the last
-result word of the run has been taken at its port. The first digit pass needs
-its key bank full in every lane, so the key streams must run ahead of the
-digit stream by 256 words.
+result word of the run has been taken at its port. BUSY is set before START's
+PREADY. BUSY falls and DONE rises on the same core_clk edge, 2 edges after the
+edge that takes the last result word, so a STATUS read that follows START
+shows BUSY or DONE until software clears DONE. The first digit pass needs its
+key bank full in every lane, so the key streams must run ahead of the digit
+stream by 256 words.
 
 APB
 ---
@@ -157,7 +161,10 @@ DONE clear in the cycle that a run ends           DONE is set (the set wins)
 STATUS write with bit 1 clear                     no effect, no error
 key word offered for a lane with no free bank     not taken (key_ready low)
 digit offered between passes or while idle        not taken (digit_ready low)
-APB access during a core reset                    PSLVERR, no effect
+APB access during a core reset                    PSLVERR, no effect; an access is during
+                                                  a core reset when ``core_rst_n`` is low
+                                                  at the apb_clk edge that samples its
+                                                  setup phase
 core reset during an APB access                   PSLVERR, or normal completion if the core
                                                   had performed the access before its reset,
                                                   never performed later

@@ -325,8 +325,8 @@ transfer at one edge and miss others. The core reset reaches each lane through
 a registered tree.
 
 A core reset clears every control register of the core domain, every
-constant and every valid flag. An APB reset clears every control register of
-the APB domain. Data pipeline registers, the key banks and the accumulators
+constant and every valid flag, but not the held APB answer (see `APB to core
+crossing`_). An APB reset clears every control register of the APB domain. Data pipeline registers, the key banks and the accumulators
 are not cleared, because no output uses their content without a valid flag
 or a pass that writes them first. Clock gates open while their domain is in
 reset, so that gated register banks see the reset.
@@ -379,6 +379,12 @@ access cut by a core reset is never performed later. If the APB domain is reset
 alone, ``req`` falls. The core then either has performed the access already or
 never sees it rise.
 
+A core reset clears ``ack`` but not the held read data and error flag, which
+change only when the core performs the next access. ``ack`` and the core's
+out-of-reset flag reach the APB side through synchronizers of the same depth,
+so the APB side can still act on an ``ack`` that it sampled before the reset
+cleared it. That access was performed, and the held answer is still its own.
+
 Test logic
 ----------
 
@@ -396,7 +402,7 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 With ``test_mode`` at 1 each reset synchronizer passes its reset pin straight
 to its output, so the tester controls both domains' resets during scan. A
 core reset then reaches the port registers two core_clk edges earlier than in
-functional mode (``key_ready`` is low after edge 3 instead of 5).
+functional mode (``key_ready`` is low after edge 2 instead of 4).
 
 Floorplan
 ---------
@@ -722,6 +728,25 @@ branches) runs in the landing checks from this freeze on.
      - The eight-lane derivative (see `Eight-lane derivative`_). Without the
        define the source reads as before, so the six-lane netlist is
        unchanged.
+   * - ksw_top_digit.sv, ksw_top_key.sv
+     - ``digit_ready`` and ``key_ready`` count a word against the room only
+       when it is taken in the current cycle (valid and ready), not whenever
+       ready is high
+     - A failing case at the ports: at the last slot before a limit, ready
+       alternated cycle by cycle, and a source with valid high in every
+       second cycle in the other phase was never served, so the run hung. A
+       source that holds valid high sees the same ready as before.
+   * - ksw_top_regs.sv
+     - The held read data and error flag of the APB answer leave the core
+       reset
+     - A failing case at the ports: a core reset 36 to 55 ns into an access
+       cleared them after the APB side had sampled ``ack``, so an access that
+       the core had performed ended with OKAY and read data 0.
+   * - ksw_top_regs.sv
+     - STATUS reads DONE from the run's done pulse as well, in the cycle in
+       which BUSY has fallen and the DONE register is not yet set
+     - A failing case at the ports: a STATUS read in that cycle returned BUSY
+       0 and DONE 0.
 
 Eight-lane derivative
 ---------------------
