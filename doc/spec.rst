@@ -647,6 +647,29 @@ run                 content
 ``registers``       register map, errors, writes while BUSY
 ==================  ======================================================
 
+The sign-off command takes twelve runs of a bench at most, so five more runs
+of the same testbench stand in the sign-off configurations as an extra bench
+(``make test-bench`` runs them too). Each checks a rule at the ports over a
+sweep:
+
+=====================  ===================================================
+run                    content
+=====================  ===================================================
+``digit_alternate``    4 digits with the digit source's valid high in
+                       every second cycle only, to DONE with every result
+``key_alternate``      the same with key stream 4's valid in every second
+                       cycle, the other streams gapless
+``reset_sweep_read``   a read of Q(k), with a core reset falling 16 to
+                       75 ns after the setup phase in 1 ns steps; each
+                       read ends with its value or with PSLVERR and data 0
+``reset_sweep_error``  the same sweep across unmapped reads and writes and
+                       a write with PSTRB 4'b0011, each ending with PSLVERR
+``status_sweep``       one-digit runs with DONE cleared and one result
+                       stream held on its last word; a STATUS read with
+                       that ready raised 22 to 46 ns into it shows BUSY or
+                       DONE, never neither
+=====================  ===================================================
+
 In the six-lane ``workload`` run of ``make test-bench``, consecutive digit
 passes of a tile take their first coefficient 256 cycles apart
 (``FIGURE digit_tile_cycles 256``), and the tile period is 3,098 cycles,

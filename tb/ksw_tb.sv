@@ -34,6 +34,14 @@ module ksw_tb;
   localparam real SLOW_CORE_PERIOD = 17.0;
   localparam int RESULT_DEPTH = 40;
   localparam int MODDOWN_MARGIN = 300;
+  localparam int STALL_CYCLES = 2000;
+  localparam int ALTERNATE_LANE = 4;
+  localparam int SWEEP_FIRST_NS = 16;
+  localparam int SWEEP_LAST_NS = 75;
+  localparam int STATUS_FIRST_NS = 22;
+  localparam int STATUS_LAST_NS = 46;
+  localparam int STATUS_COARSE_NS = 4;
+  localparam int STATUS_UNTRIED = -2;
   localparam logic [31:0] ID_VALUE = {16'h4B53, 8'h01, 8'(LANES)};
 
   localparam logic [11:0] ID_ADDR = 12'h000;
@@ -158,6 +166,11 @@ module ksw_tb;
   bit ready_hold [LANES];
   int tail_lane = -1;
   int tail_words = 0;
+  bit digit_alternate = 1'b0;
+  logic [LANES-1:0] key_alternate = '0;
+  bit alternate_phase = 1'b0;
+  bit stall_watch = 1'b0;
+  int still_cycles = 0;
   bit apb_background_on = 1'b0;
   bit apb_background_busy = 1'b0;
   bit apb_lock = 1'b0;
@@ -379,6 +392,7 @@ module ksw_tb;
       if (digit_random[31:22] < 4) digit_gap_left <= 10 + int'(digit_random[5:0]);
       gap = int'(digit_random[15:8]) % 100 < digit_gap;
     end
+    if (digit_alternate && alternate_phase) gap = 1'b1;
     if (idle_offer) begin
       digit_valid <= 1'b1;
       digit_data <= digit_random;
@@ -424,6 +438,7 @@ module ksw_tb;
         if (random_value[31:22] < 4) key_gap_left[n] <= 10 + int'(random_value[5:0]);
         gap = int'(random_value[15:8]) % 100 < key_gap[n];
       end
+      if (key_alternate[n] && alternate_phase) gap = 1'b1;
       if (idle_offer) begin
         key_valid[n] <= 1'b1;
         key_data[64*n +: 64] <= {random_value, ~random_value};
@@ -502,6 +517,32 @@ module ksw_tb;
       result_ready[n] <= idle_offer || (streams_on && !ready_hold[n] && !gap);
     end
     last_core_rst_n <= core_rst_n;
+  end
+
+  // sources with valid in every second cycle
+  always @(posedge core_clk) alternate_phase <= !alternate_phase;
+
+  // stream progress
+  function automatic string key_counts();
+    string text;
+    text = "";
+    for (int n = 0; n < LANES; n++) text = {text, $sformatf(" %0d", key_count[n])};
+    return text;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!stall_watch || run_complete() || (digit_valid && digit_ready) || (key_valid & key_ready) != '0
+        || (result_valid & result_ready) != '0) begin
+      still_cycles <= 0;
+    end else begin
+      still_cycles <= still_cycles + 1;
+    end
+    if (still_cycles == STALL_CYCLES) begin
+      fail($sformatf("no word moved on any stream for %0d cycles: digit words %0d of %0d, key words%s of %0d, digit_ready %b, key_ready %b",
+                     STALL_CYCLES, digit_count, digit_total, key_counts(), key_total, digit_ready, key_ready));
+      $display("BENCH FAIL: streams stopped");
+      $finish;
+    end
   end
 
   // APB master, driving its outputs APB_DRIVE after the apb_clk edge as a registered master does
@@ -1513,6 +1554,250 @@ module ksw_tb;
     expect_read(ID_ADDR, ID_VALUE);
   endtask
 
+  // digit pass spacing, printed only
+  function automatic void show_pass_spacing();
+    string text;
+    text = "";
+    for (int p = 1; p < case_tiles * case_digits && p < MAX_PASSES; p++) begin
+      if (pass_seen[p] && pass_seen[p - 1]) text = {text, $sformatf(" %0d", pass_first[p] - pass_first[p - 1])};
+    end
+    $display("cycles between the first coefficients of consecutive passes:%s", text);
+  endfunction
+
+  // digit source with valid in every second cycle, other streams gapless
+  task automatic test_digit_alternate();
+    load_case("digits4");
+    power_up();
+    configure();
+    digit_alternate = 1'b1;
+    stall_watch = 1'b1;
+    start_run(1);
+    wait_run_done();
+    expect_read(STATUS_ADDR, 32'h2);
+    show_pass_spacing();
+  endtask
+
+  // one key source with valid in every second cycle
+  task automatic test_key_alternate();
+    load_case("digits4");
+    power_up();
+    configure();
+    key_alternate[ALTERNATE_LANE] = 1'b1;
+    stall_watch = 1'b1;
+    start_run(1);
+    wait_run_done();
+    expect_read(STATUS_ADDR, 32'h2);
+    show_pass_spacing();
+  endtask
+
+  // waits until delay ns after the apb_clk edge that starts the setup phase of an access begun now
+  task automatic after_setup(input bit follows, input int delay);
+    if (follows) begin
+      #(real'(delay) - APB_DRIVE);
+    end else begin
+      @(posedge apb_clk);
+      #(delay);
+    end
+  endtask
+
+  function automatic void check_offset(input real event_time, input int delay, input string what);
+    if (event_time - apb_setup_time < delay - 0.01 || event_time - apb_setup_time > delay + 0.01) begin
+      fail($sformatf("%s %0.3f ns after the setup phase, not %0d", what, event_time - apb_setup_time, delay));
+    end
+  endfunction
+
+  // core reset falling delay ns into one access, at the minimum length
+  task automatic access_across_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                     input logic [3:0] strobe, input int delay,
+                                     output logic [31:0] data, output bit error);
+    bit follows;
+    bit aborted;
+    follows = $realtime == apb_free_time;
+    fork
+      apb_transfer(write, address, value, strobe, data, error, aborted);
+      begin
+        after_setup(follows, delay);
+        core_reset(reset_length);
+      end
+    join
+    if (aborted) fail("APB access aborted without an APB reset");
+    check_offset(core_reset_time, delay, "core reset fell");
+  endtask
+
+  // repeats one access from the end of a core reset until it is served
+  task automatic serve_after_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                   output logic [31:0] data);
+    bit error;
+    bit aborted;
+    string what;
+    what = $sformatf("APB %s of %03h", pick(write, "write", "read"), address);
+    for (int attempt = 0; attempt < 2 * APB_RECOVERY; attempt++) begin
+      apb_transfer(write, address, value, pick_strobe(write), data, error, aborted);
+      if (aborted) fail($sformatf("%s aborted without an APB reset", what));
+      judge_recovery(error, 1'b0, what);
+      if (!error) return;
+    end
+    fail($sformatf("%s still ends with PSLVERR long after the core reset", what));
+  endtask
+
+  function automatic logic [11:0] unmapped_address(input int step);
+    return 12'h01C + 12'(4 * ((13 * step) % 57));
+  endfunction
+
+  // A read of Q(k) holding a new nonzero value in each step ends with that
+  // value or with PSLVERR and data 0.
+  task automatic test_reset_sweep_read();
+    int k;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    int served;
+    string outcomes;
+    power_up();
+    k = random_below(MODULI);
+    address = config_address(modulus_index(k, 0));
+    served = 0;
+    outcomes = "";
+    for (int delay = SWEEP_FIRST_NS; delay <= SWEEP_LAST_NS; delay++) begin
+      value = 32'h0800_0000 | ((32'h0051_F3A7 * delay) & 32'h07FF_FFFF);
+      serve_after_reset(1'b1, address, value, data);
+      access_across_reset(1'b0, address, '0, 4'b0000, delay, data, error);
+      if (!error && data !== value) begin
+        fail($sformatf("read of Q(%0d) with a core reset %0d ns after its setup phase ended without PSLVERR and with %08h, not %08h",
+                       k, delay, data, value));
+      end
+      served += int'(!error);
+      outcomes = {outcomes, pick(error, "E", "V")};
+    end
+    serve_after_reset(1'b0, ID_ADDR, '0, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %08h after the sweep", data));
+    $display("Q(%0d) read, core reset from %0d to %0d ns after the setup phase: %s (E PSLVERR, V the value)",
+             k, SWEEP_FIRST_NS, SWEEP_LAST_NS, outcomes);
+    if (served == 0 || served == SWEEP_LAST_NS - SWEEP_FIRST_NS + 1) fail("the sweep does not span the read");
+  endtask
+
+  // Each step takes the next of three accesses that must end with PSLVERR: a
+  // read and a write of an unmapped address and a write of Q(k) with PSTRB
+  // 4'b0011. After that write Q(k) must still hold its reset value.
+  task automatic test_reset_sweep_error();
+    int k;
+    int kind;
+    logic [11:0] q_address;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    string what;
+    power_up();
+    k = random_below(MODULI);
+    q_address = config_address(modulus_index(k, 0));
+    for (int delay = SWEEP_FIRST_NS; delay <= SWEEP_LAST_NS; delay++) begin
+      kind = (delay - SWEEP_FIRST_NS) % 3;
+      address = unmapped_address(delay);
+      case (kind)
+        0: begin
+          what = $sformatf("read of %03h", address);
+          access_across_reset(1'b0, address, '0, 4'b0000, delay, data, error);
+        end
+        1: begin
+          what = $sformatf("write of %03h", address);
+          access_across_reset(1'b1, address, 32'h0123_4567 + 32'(delay), 4'b1111, delay, data, error);
+        end
+        default: begin
+          what = $sformatf("write of Q(%0d) with PSTRB 0011", k);
+          access_across_reset(1'b1, q_address, 32'h0765_4321 + 32'(delay), 4'b0011, delay, data, error);
+        end
+      endcase
+      if (!error) fail($sformatf("%s with a core reset %0d ns after its setup phase gave no PSLVERR", what, delay));
+      if (kind == 2) begin
+        serve_after_reset(1'b0, q_address, '0, data);
+        if (data !== '0) fail($sformatf("Q(%0d) reads %08h after a write with PSTRB 0011 and a core reset", k, data));
+      end else begin
+        serve_after_reset(1'b0, ID_ADDR, '0, data);
+        if (data !== ID_VALUE) fail($sformatf("ID reads %08h after a core reset", data));
+      end
+    end
+  endtask
+
+  // The held stream's ready rises delay ns after the setup phase of a STATUS read.
+  task automatic status_across_end(input int held, input int delay, output logic [31:0] status, output bit error);
+    bit follows;
+    real raised;
+    follows = $realtime == apb_free_time;
+    fork
+      read_status(status, error);
+      begin
+        after_setup(follows, delay);
+        raised = $realtime;
+        tail_lane = -1;
+      end
+    join
+    check_offset(raised, delay, $sformatf("result_ready[%0d] raised", held));
+  endtask
+
+  // One run of one tile and one digit, with DONE cleared before START and one
+  // result stream held on its last word until a STATUS read; gives the status
+  // read, or -1 for PSLVERR.
+  task automatic status_step(input int held, input int delay, output int outcome);
+    logic [31:0] status;
+    bit error;
+    write_ok(STATUS_ADDR, 32'h2);
+    tail_lane = held;
+    tail_words = lane_tile_words(held) - 1;
+    start_run(1);
+    for (int n = 0; n < LANES; n++) begin
+      if (n != held) while (result_count[n] < result_total[n]) @(posedge core_clk);
+    end
+    while (result_count[held] < tail_words || !result_valid[held]) @(posedge core_clk);
+    status_across_end(held, delay, status, error);
+    if (error) begin
+      fail($sformatf("STATUS read with result_ready[%0d] raised %0d ns after its setup phase gave PSLVERR", held, delay));
+    end else if (status !== 32'h1 && status !== 32'h2) begin
+      fail($sformatf("STATUS read with result_ready[%0d] raised %0d ns after its setup phase gave %08h", held, delay, status));
+    end
+    outcome = error ? -1 : int'(status);
+    wait_run_done();
+  endtask
+
+  // The ready time goes from 22 to 46 ns in 4 ns steps, and then in 1 ns
+  // steps between the last read that showed DONE and the first that showed
+  // BUSY. Each 1 ns moves the run's end by one core cycle, so only there can a
+  // read meet the end; the coarse steps keep the sweep to about ten runs.
+  task automatic test_status_sweep();
+    int held;
+    int outcome [STATUS_FIRST_NS:STATUS_LAST_NS];
+    int last_done;
+    int first_busy;
+    string text;
+    load_case("digits1");
+    power_up();
+    configure();
+    held = random_below(LANES);
+    for (int delay = STATUS_FIRST_NS; delay <= STATUS_LAST_NS; delay++) outcome[delay] = STATUS_UNTRIED;
+    last_done = 0;
+    first_busy = 0;
+    for (int delay = STATUS_FIRST_NS; delay <= STATUS_LAST_NS; delay += STATUS_COARSE_NS) begin
+      status_step(held, delay, outcome[delay]);
+      if (outcome[delay] == 2) last_done = delay;
+      if (outcome[delay] == 1 && first_busy == 0) first_busy = delay;
+    end
+    if (last_done == 0 || first_busy == 0) begin
+      fail("the sweep does not span the run's end");
+    end else if (last_done > first_busy) begin
+      fail($sformatf("STATUS showed DONE with ready raised at %0d ns but BUSY at %0d ns", last_done, first_busy));
+    end else begin
+      for (int delay = last_done + 1; delay < first_busy; delay++) begin
+        if (outcome[delay] == STATUS_UNTRIED) status_step(held, delay, outcome[delay]);
+      end
+    end
+    text = "";
+    for (int delay = STATUS_FIRST_NS; delay <= STATUS_LAST_NS; delay++) begin
+      text = {text, pick(outcome[delay] == STATUS_UNTRIED, ".", pick(outcome[delay] < 0, "E", $sformatf("%0h", outcome[delay])))};
+    end
+    $display("STATUS with result_ready[%0d] raised %0d to %0d ns after the setup phase: %s", held, STATUS_FIRST_NS,
+             STATUS_LAST_NS, text);
+  endtask
+
   // watchdog
   task automatic watchdog(input real limit);
     #(limit);
@@ -1555,6 +1840,11 @@ module ksw_tb;
       "core_reset_apb": test_core_reset_apb();
       "both_resets": test_both_resets();
       "registers": test_apb_registers();
+      "digit_alternate": test_digit_alternate();
+      "key_alternate": test_key_alternate();
+      "reset_sweep_read": test_reset_sweep_read();
+      "reset_sweep_error": test_reset_sweep_error();
+      "status_sweep": test_status_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

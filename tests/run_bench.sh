@@ -19,6 +19,28 @@ for item in bench.get(sys.argv[2], []): print(sys.argv[3] + item)' "$design" "$1
 }
 mapfile -t runs < <(bench_list plusargs)
 mapfile -t defines < <(bench_list defines +define+)
+
+# The sign-off bench takes twelve runs at most, so the port rule runs stand
+# as an extra bench of the same testbench in the sign-off configuration.
+config=${SIGNOFF_CONFIG:-signoff/$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design").toml}
+if [ ! -f "$config" ]; then
+  echo "no sign-off configuration $config"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if ! extra=$(python3 -c 'import sys, tomllib
+config = tomllib.load(open(sys.argv[1], "rb"))
+for bench in config.get("extra_bench", []):
+    if bench["top"] != "ksw_tb" or bench["files"] != ["tb/ksw_tb.sv"]:
+        sys.exit("extra bench other than tb/ksw_tb.sv: " + bench["top"])
+    for item in bench["plusargs"]: print(item)' "$config"); then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if [ -n "$extra" ]; then
+  mapfile -t extra_runs <<< "$extra"
+  runs+=("${extra_runs[@]}")
+fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "no bench runs read from $design"
   echo "0 passed, 1 failed"
