@@ -11,10 +11,10 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed top](runs/img/ksw_top_route.png)
 
-The design is **signed off**. `make signoff` run 33, one build of commit
-fa8f19f from a fresh clone with an empty build folder, gives SIGNOFF PASS
-at both levels: the lane partition with 28 checks at its outline of 166.86
-x 111.24 um, and the six-lane top, 395.01 um square, with 29 checks. All
+The released design was **signed off** at the RTL before the top's port
+mends (below). `make signoff` run 33, one build of commit fa8f19f from a
+fresh clone with an empty build folder, gives SIGNOFF PASS at both levels:
+the lane partition with 28 checks at its outline of 166.86 x 111.24 um, and the six-lane top, 395.01 um square, with 29 checks. All
 eleven of the project's own checks pass, flat timing across both levels
 among them. `signoff run --release` on the same build also gives SIGNOFF
 PASS at both levels. Release 1.1 was made from run 33, and the run record
@@ -22,18 +22,33 @@ is runs/top-closure.rst. Release 1.2 (doc/release.rst) mends the hand-off
 only: its constraint files stand alone, written per mode and corner from
 the final databases. It is made from run 34, a second clean build of the
 same inputs, which gave run 33's figures at both levels. For the six-lane
-block the pending list keeps four rows of the project's own, none of them a
+block the pending list keeps five rows of the project's own, none of them a
 miss of a sign-off check: the planned cell counts of both levels, about
-twice the requirements' estimates, and two surviving mutants of the top,
-each with its reason. Three more rows are the derivative's (below).
+twice the requirements' estimates, two surviving mutants of the top, each
+with its reason, and the mended top's open sign-off. More rows are the
+derivative's (below).
+
+The top's RTL has since had three port mends (commit 4c3f14d): a source
+whose valid is high in every second cycle no longer hangs the digit or a
+key stream, a core reset at the end of an APB access no longer ends an
+access that the core performed with OKAY and data 0, and STATUS never reads
+BUSY and DONE both clear at the end of a run (runs/top-port-mends.rst). The
+mended RTL passes the bench, the five port rule runs, coverage and mutants
+of both tops, and its lane sign-off (run 44, on the unchanged lane) gives
+SIGNOFF PASS with 29 checks and run 33's figures. **The mended top is not
+yet signed off**: its layout run 44 had reached detailed routing (its
+fourth pass, 330 markers) when this commit was made, and its sign-off and
+the own checks on it have not run. Every layout figure in the table is
+therefore of the RTL before the mends.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | digit tile cycles | 256 | 256 | bench `+test=workload`, run 33 |
 | tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 33 |
 | correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 33 |
-| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 33 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 33 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 33; top again on the mended RTL, 5a768ce |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 33; top 30 / 18 again on the mended RTL, 5a768ce |
+| port rules: valid every second cycle, core reset across an access, STATUS at a run's end | pass | 5 of 5 runs pass; each fails on the RTL before the mends | `make test-bench`, 5a768ce |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 33 |
 | lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 33 |
 | lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 33, own floorplan check |
@@ -65,15 +80,19 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The RTL was frozen at commit d84c16f. The changes since, with their reasons,
 are listed in the specification (RTL freeze): the APB read data path, the
-lane count (six, by the sizing rule) and the lane's checks armed after a
-reset (simulation only).
+lane count (six, by the sizing rule), the lane's checks armed after a
+reset (simulation only), the derivative's define, and the three port mends
+of the top.
 
 ## Eight-lane derivative `ksw_top8`
 
 `ksw_top8` is the same RTL with eight lanes (the define `KSW_TOP8`), the
 count that the requirements plan: 32 SRAMs, eight 64-bit key and result
 streams and 15 primes and P, on the same `ksw_lane` database and views. It
-is **not signed off**. Its function side passes the sign-off groups that
+is **not signed off**. With the top's port mends its bench, the five port
+rule runs, coverage (100% of lines and branches) and mutants (30 of 30, 18
+of 20 in control logic) pass, but every layout figure of the derivative
+below, runs 35 to 43, comes from the RTL before the mends. Its function side passes the sign-off groups that
 need only the sources. Run 39, the first `make signoff-ksw_top8` (a fresh
 clone, the lane from run 34), passed all six of the lane's items and built
 the derivative through detailed routing, with one hold endpoint at -3.8 ps
