@@ -453,13 +453,13 @@ sign-off run.
      - top8-signoff.rst
    * - 44
      - both
-     - ``make signoff`` on a fresh clone of 4c3f14d (the top's port mends), moved to 5a768ce during the top's detailed routing; the lane and its six items, and the top through global routing, when the work was landed
-     - +2.2 top at global route
+     - ``make signoff`` on a fresh clone of 4c3f14d (the top's port mends), moved to 5a768ce during the top's detailed routing; the lane and its six items, and the top through detailed routing into the ECO stage, when the work was landed
+     - +15.2 top, routed
      - 0
-     - +9.1 top at global route
+     - +4.8 top, routed
      - 0
-     - 
-     - lane items 6 of 6 (SIGNOFF PASS, 29 checks, with run 33's figures); the top not routed, its sign-off not run
+     - 0
+     - lane items 6 of 6 (SIGNOFF PASS, 29 checks, with run 33's figures); the top's final stage and sign-off not run
      - top-port-mends.rst
 
 Layout pictures

@@ -134,14 +134,35 @@ tree                     setup -5.6 ps SS at one endpoint (the result
                          ``result_ready``), hold +7.0 ps FF; 5,240 hold
                          buffers
 global route             no overflow, setup +2.2 ps SS, hold +9.1 ps FF
-detailed route           fourth pass at 330 markers when the work was
-                         landed (12 threads, started 04:09)
+detailed route           0 violations after 7 passes, 106 minutes at 12
+                         threads (04:09 to 05:55)
+ECO stage, measuring     setup +15.2 ps SS, hold +4.8 ps FF on the routed
+                         top's own extraction; 0 setup, hold or slew
+                         misses, so the routed database goes on unchanged
 =======================  ==============================================
 
+The ECO stage's own lines on the routed top::
+
+   slow  setup worst slack     15.2 ps   total negative slack        0.0 ps
+   fast  hold  worst slack      4.8 ps   total negative slack        0.0 ps
+   eco: 6_route misses setup at 0 endpoints, hold at 0, slew at 0 pins
+
 The run had not finished when the work was landed, and stopping the session
-stopped it. The top's detailed route did not finish, and its ECO stage,
-final database and GDS, its sign-off and the own checks on the mended top
-(flat timing, lane pins, SLVT share, top floorplan, withdrawn shape, scan
-shift through the top's chains) did not run. The lane took about 85 minutes in detailed routing at 8
+stopped it in the ECO stage. The final database and GDS, the top's sign-off
+and the own checks on the mended top (flat timing, lane pins, SLVT share,
+top floorplan, withdrawn shape, scan shift through the top's chains) did not
+run. The lane took about 85 minutes in detailed routing at 8
 threads on 12 cores shared with the top's synthesis and the function groups
 above (run 33: 41 minutes), which put the top's part past the session.
+
+Weaknesses of the new runs: the alternating sources reach the pass
+allowance (digits) and the run's word total (keys), but never the digit
+buffer's depth or a full key bank. Each sweep's core reset falls at one
+sub-nanosecond phase of core_clk, set by the seed. The status sweep steps
+4 ns apart and then 1 ns apart only between the last read that showed DONE
+and the first that showed BUSY, and the error sweep tries each of its three
+kinds every 3 ns. The twelve main runs take about 41 s together against the
+command's 40 s guidance, and the five extra runs add about 20 s at six lanes
+and 30 to 45 s at eight, which slows the gate-level and mutant groups (about
+30 minutes of mutants per top on 3 cores). The extra bench is not counted at
+a release.

@@ -36,10 +36,11 @@ BUSY and DONE both clear at the end of a run (runs/top-port-mends.rst). The
 mended RTL passes the bench, the five port rule runs, coverage and mutants
 of both tops, and its lane sign-off (run 44, on the unchanged lane) gives
 SIGNOFF PASS with 29 checks and run 33's figures. **The mended top is not
-yet signed off**: its layout run 44 had reached detailed routing (its
-fourth pass, 330 markers) when this commit was made, and its sign-off and
-the own checks on it have not run. Every layout figure in the table is
-therefore of the RTL before the mends.
+yet signed off**: its layout run 44 was routed with no violation (setup
++15.2 ps SS, hold +4.8 ps FF on its own extraction, no ECO miss) when this
+commit was made, but its final stage, its sign-off and the own checks on it
+have not run. Every layout figure in the table is therefore of the RTL
+before the mends.
 
 | target | limit | measured | run |
 |---|---|---|---|
