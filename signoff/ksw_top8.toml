@@ -84,6 +84,11 @@ names = ["result_data[28]", "result_data[29]", "result_data[30]", "result_data[3
 reason = "bits 31:28 and 63:60 of every result word are 0 by the word format"
 
 [[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "bit 31 of every register is 0, since ID reads 0x4B53_01nn and no other register is wider than 28 bits, so synthesis ties the port low in place of its read data flop"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "every access is a word access, so address bits 1 and 0 are ignored, and the slave ignores the protection type"
