@@ -12,7 +12,12 @@ and schedule in *Icefish-KSW key-switch unit: specification*.
 
 The figures below come from the six-lane build's ``make signoff`` (run 33 in
 the run table) and the runs beside it, each named where it is given. Both
-levels give SIGNOFF PASS in that run.
+levels give SIGNOFF PASS in that run. They describe the hand-off of release
+1.2, which is of the RTL before the top's three port mends. The mended top
+is signed off in run 44, whose figures are in the README and the run
+record. Its mean clock arrivals at the top's registers differ from run 33's
+by up to 2 ps (core_clk 406.3, 326.5 and 283.9 ps at SS, TT and FF), and a
+hand-off of run 44 would carry its own reference pins.
 
 The block and its views
 -----------------------

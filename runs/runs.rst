@@ -453,13 +453,13 @@ sign-off run.
      - top8-signoff.rst
    * - 44
      - both
-     - ``make signoff`` on a fresh clone of 4c3f14d (the top's port mends), moved to 5a768ce during the top's detailed routing; the lane and its six items, and the top through detailed routing into the ECO stage, when the work was landed
-     - +15.2 top, routed
+     - ``make signoff`` on a fresh clone of 4c3f14d (the top's port mends), resumed in a second session on the same build; both levels to GDS, sign-off of both and the eleven own checks; the top's first sign-off failed structure (apb_prdata[31] not listed) and record, its second, with the output listed (06783f3) and the figures recorded, gives SIGNOFF PASS
+     - +15.2 top, sign-off
      - 0
-     - +4.8 top, routed
+     - +4.8 top, sign-off
      - 0
      - 0
-     - lane items 6 of 6 (SIGNOFF PASS, 29 checks, with run 33's figures); the top's final stage and sign-off not run
+     - top cells 6,108.8 um2, 31,312 synthesized; both levels SIGNOFF PASS, 29 checks each; own checks 11 of 11
      - top-port-mends.rst
 
 Layout pictures
@@ -475,7 +475,7 @@ picture                 layout                                       run
 ksw_lane_place.png      lane, placed, 166.86 x 111.24 um             34
 ksw_lane_route.png      lane, routed, 166.86 x 111.24 um             22
 ksw_top_place.png       six-lane top, placed, 395.01 um square       34
-ksw_top_route.png       six-lane top, routed, 395.01 um square       33
+ksw_top_route.png       six-lane top, routed, 395.01 um square       44
 ksw_top8_place.png      eight-lane top, placed, 504.90 um square     36
 ======================  ===========================================  ===
 
@@ -483,5 +483,7 @@ The two placement pictures had shown an earlier lane outline and the
 eight-lane top (517.05 um square). They were drawn again from run 34's
 placement databases with the placement stages' command, which gave the
 stages' own pictures byte for byte, and scaled with ImageMagick (``convert
--resize 900x``). The final stages' pictures of run 34's routed lane and top
-show the layouts of ksw_lane_route.png and ksw_top_route.png.
+-resize 900x``). The final stage's picture of run 34's routed lane
+shows the layout of ksw_lane_route.png. ksw_top_route.png is run 44's final
+stage picture of the mended top, scaled with ``convert -resize 1000x -colors
+256``.

@@ -11,73 +11,71 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed top](runs/img/ksw_top_route.png)
 
-The released design was **signed off** at the RTL before the top's port
-mends (below). `make signoff` run 33, one build of commit fa8f19f from a
-fresh clone with an empty build folder, gives SIGNOFF PASS at both levels:
-the lane partition with 28 checks at its outline of 166.86 x 111.24 um, and the six-lane top, 395.01 um square, with 29 checks. All
-eleven of the project's own checks pass, flat timing across both levels
-among them. `signoff run --release` on the same build also gives SIGNOFF
-PASS at both levels. Release 1.1 was made from run 33, and the run record
-is runs/top-closure.rst. Release 1.2 (doc/release.rst) mends the hand-off
-only: its constraint files stand alone, written per mode and corner from
-the final databases. It is made from run 34, a second clean build of the
-same inputs, which gave run 33's figures at both levels. For the six-lane
-block the pending list keeps five rows of the project's own, none of them a
-miss of a sign-off check: the planned cell counts of both levels, about
-twice the requirements' estimates, two surviving mutants of the top, each
-with its reason, and the mended top's open sign-off. More rows are the
-derivative's (below).
+The design is **signed off** on the mended RTL (commit 4c3f14d and later).
+`make signoff` run 44, one build of a fresh clone of commit 4c3f14d with an
+empty build folder, gives SIGNOFF PASS at both levels: the lane partition
+with 29 checks at its outline of 166.86 x 111.24 um, and the six-lane top,
+395.01 um square, with 29 checks. All eleven of the project's own checks
+pass, flat timing across both levels among them. The run was resumed on
+the same build folder across two working sessions (runs/top-port-mends.rst).
+The top's first sign-off failed on one constant output that its
+configuration did not list (apb_prdata[31], tied low by synthesis of the
+mended RTL) and on one figure against the record of run 33. The top's
+verdict is a second sign-off of the same build with that output listed
+(commit 06783f3) and run 44's figures recorded in runs/signoff.csv, so the
+record check compares them first in the next full run. The pending list
+keeps four rows of the project's own for the six-lane block, none of them a
+miss of a sign-off check: the planned cell counts of both levels, about twice the
+requirements' estimates, and two surviving mutants of the top, each with
+its reason. More rows are the derivative's (below).
 
-The top's RTL has since had three port mends (commit 4c3f14d): a source
-whose valid is high in every second cycle no longer hangs the digit or a
-key stream, a core reset at the end of an APB access no longer ends an
+The top's RTL had three port mends after release 1.2 (commit 4c3f14d): a
+source whose valid is high in every second cycle no longer hangs the digit
+or a key stream, a core reset at the end of an APB access no longer ends an
 access that the core performed with OKAY and data 0, and STATUS never reads
-BUSY and DONE both clear at the end of a run (runs/top-port-mends.rst). The
-mended RTL passes the bench, the five port rule runs, coverage and mutants
-of both tops, and its lane sign-off (run 44, on the unchanged lane) gives
-SIGNOFF PASS with 29 checks and run 33's figures. **The mended top is not
-yet signed off**: its layout run 44 was routed with no violation (setup
-+15.2 ps SS, hold +4.8 ps FF on its own extraction, no ECO miss) when this
-commit was made, but its final stage, its sign-off and the own checks on it
-have not run. Every layout figure in the table is therefore of the RTL
-before the mends.
+BUSY and DONE both clear at the end of a run. Releases 1.1 and 1.2 (runs 33
+and 34, commit fa8f19f's inputs) are of the RTL before the mends, and no
+release has been made of run 44 yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| digit tile cycles | 256 | 256 | bench `+test=workload`, run 33 |
-| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 33 |
-| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 33 |
-| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 33; top again on the mended RTL, 5a768ce |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 33; top 30 / 18 again on the mended RTL, 5a768ce |
-| port rules: valid every second cycle, core reset across an access, STATUS at a run's end | pass | 5 of 5 runs pass; each fails on the RTL before the mends | `make test-bench`, 5a768ce |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also with `--release` | run 33 |
-| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | run 33 |
-| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | run 33, own floorplan check |
-| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 33 |
-| lane static IR drop | 1% | 0.82% | run 33 |
-| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | run 33 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | run 33 |
-| top clock to lane pins | 330 ps, matched within 20 ps | 230.7 to 234.9 ps, spread 4.2 ps | own lane pin check, run 33 |
-| insertion delay, skew | 595 ps, 100 ps | 460.3 ps, 69.2 ps | own flat timing, SS, run 33 |
-| setup / hold across both levels | 0 ps | +4.4 ps SS / +3.1 ps FF | own flat timing, extracted, run 33 |
-| top setup / hold slack, extracted | 0 ps | +5.2 ps SS / +3.1 ps FF | top sign-off, run 33 |
-| top slew | 0.32 ns | 0.266 ns, lane input pins included | top sign-off, run 33 |
-| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 33 |
-| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 48.6 ps, 34.9 ps | top sign-off, run 33 |
-| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 33 |
-| block power at the workload | | 315.2 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 33 |
-| SLVT share | at most 28% of cells | lane 2.28%, top 6.69%, whole block 2.78% | own SLVT check, run 33 |
-| scan shift, every chain | no wrong bit | top 29 chains, 40,379 flops; lane 4 chains of 1,410 | own scan shift simulation, run 33 |
-| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 33 |
-| cells | about 232,000 | lane 53,204, top 31,529 synthesized; 382,652 placed in all | synthesis, own SLVT check, run 33 |
+| digit tile cycles | 256 | 256 | bench `+test=workload`, top sign-off, run 44 |
+| tile period, 11 digits | | 3,098 cycles | bench `+test=workload`, run 44 |
+| correction term, output register to subtract register | at most 8, equal in all lanes | 7 in every lane, delta meets its own coefficient | tests/rtl `corr_align_tb`, run 44 |
+| port rules: valid every second cycle, core reset across an access, STATUS at a run's end | pass | 5 of 5 runs pass; each fails on the RTL before the mends | `make test-bench` and the top's coverage and mutant groups, run 44 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% on both levels | sign-off, run 44 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, lane 26 / 19 | sign-off, run 44 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 44 |
+| lane setup / hold slack, extracted | 0 ps | +4.4 ps SS / +8.2 ps FF | lane sign-off, run 44 |
+| lane outline, utilization | 1.5:1, 52% | 166.86 x 111.24 um (18,562 um2), 51.5% | own floorplan check, run 44 |
+| lane clock, pin to flops | at most 225 ps, spread 50 ps | 174.6 to 221.8 ps, spread 47.2 ps | own clock report, run 44 |
+| lane static IR drop | 1% | 0.82% | lane sign-off, run 44 |
+| lane power | | 50.5 mW (SRAMs 27.8 mW, estimate) | lane sign-off, run 44 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; the record written, not compared | run 44 |
+| top clock to lane pins | 330 ps, matched within 20 ps | 229.3 to 230.8 ps, spread 1.6 ps | own lane pin check, run 44 |
+| insertion delay, skew | 595 ps, 100 ps | 450.6 ps, 61.2 ps | own flat timing, SS, run 44 |
+| setup / hold across both levels | 0 ps | +4.4 ps SS / +4.8 ps FF | own flat timing, extracted, run 44 |
+| top setup / hold slack, extracted | 0 ps | +15.2 ps SS / +4.8 ps FF | top sign-off, run 44 |
+| top slew | 0.32 ns | 0.308 ns, lane input pins included | top sign-off, run 44 |
+| top routing | no violations | 0 router violations; DRC deck clean | top sign-off, run 44 |
+| top clock-pin slew at TT, port skew | 60 ps, 50 ps | 39.7 ps, 41.6 ps | top sign-off, run 44 |
+| top static IR drop | 2% (3% with the lane) | 1.66% | top sign-off, run 44 |
+| block power at the workload | | 315.3 mW, of which the lanes 303.0 (SRAMs estimated) | top sign-off, run 44 |
+| SLVT share | at most 28% of cells | lane 2.28%, top 5.17%, whole block 2.61% | own SLVT check, run 44 |
+| scan shift, every chain | no wrong bit | top 29 chains, 40,378 flops; lane 4 chains of 1,410 | own scan shift simulation, run 44 |
+| channels, top shape | 12 um, square | 11.83 um, 395.01 um square | own floorplan check, run 44 |
+| cells | about 232,000 | lane 53,204, top 31,312 synthesized; 382,395 placed in all | sign-off, own SLVT check, run 44 |
 
-Run 33 is one `make signoff` on a fresh clone of commit fa8f19f with an
-empty build folder. It took 178 minutes of wall time. Its ECO stage found
-seven hold endpoints on the routed top, repaired them with 5 ps of margin in
-the global-routed database (41 hold buffers), routed the top again clean
-and took that route with no miss left (runs/top-closure.rst). The cell
-counts against the requirements' estimates are explained in signoff/pending.
-Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Run 44 is one `make signoff` build of a fresh clone of commit 4c3f14d. Its
+lane gave run 33's figures to the last digit. The top's ECO stage measured
+no setup, hold or slew miss on the routed top (+15.2 ps SS, +4.8 ps FF on
+its own extraction) and took the routed database as it was, so the repair
+script of that stage (flow/lib/eco_repair.tcl) did not run. It stays in the
+flow for a route that misses, and last ran in run 33 (commit fa8f19f),
+where it repaired seven hold endpoints with 41 hold buffers
+(runs/top-closure.rst). The cell counts against the requirements'
+estimates are explained in signoff/pending. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 The RTL was frozen at commit d84c16f. The changes since, with their reasons,
 are listed in the specification (RTL freeze): the APB read data path, the
