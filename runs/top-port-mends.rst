@@ -179,9 +179,10 @@ The two failing lines::
    FAIL  record       16 of 17 items passed, 0 s
            fail excepted_endpoints: 590, recorded as 592 (within 0.02)
 
-The mended register unit writes ``ack_rdata`` in an always block of its
-own, without reset, and synthesis now ties ``apb_prdata[31]`` low through a
-buffer in place of the bridge's read data flop for that bit. Bit 31 of every
+In run 44's synthesis, ``apb_prdata[31]`` is driven by a tie cell through a
+buffer in place of the bridge's read data flop for that bit. Run 33's
+sign-off did not report it, and its netlist is no longer on the machine, so
+which part of the mend let synthesis find the constant was not traced. Bit 31 of every
 register is 0 (ID reads 0x4B53_01nn, and no other register is wider than 28
 bits), so the output is constant by the register map, as bits 31:28 and
 63:60 of the result words are by their format. Commit 06783f3 lists it under
@@ -238,4 +239,7 @@ kinds every 3 ns. The twelve main runs take about 41 s together against the
 command's 40 s guidance, and the five extra runs add about 20 s at six lanes
 and 30 to 45 s at eight, which slows the gate-level and mutant groups (about
 30 minutes of mutants per top on 3 cores). The extra bench is not counted at
-a release.
+a release. The top's SIGNOFF PASS comes from a second sign-off of run 44's
+build after a change of its configuration (one constant output listed), not
+from one uninterrupted ``make signoff``, and ``signoff run --release`` has
+not been run on run 44.
