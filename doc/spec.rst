@@ -647,7 +647,7 @@ run                 content
 ``registers``       register map, errors, writes while BUSY
 ==================  ======================================================
 
-The sign-off command takes twelve runs of a bench at most, so five more runs
+The sign-off command takes twelve runs of a bench at most, so six more runs
 of the same testbench stand in the sign-off configurations as an extra bench
 (``make test-bench`` runs them too). Each checks a rule at the ports over a
 sweep:
@@ -668,6 +668,13 @@ run                    content
                        stream held on its last word; a STATUS read with
                        that ready raised 22 to 46 ns into it shows BUSY or
                        DONE, never neither
+``reset_sweep_down``   one-tile runs with every result stream taking a
+                       word per cycle and a core reset in each of 8
+                       consecutive cycles of the mod-down pass, from lane
+                       1's word 40, so that both phases of the lead reads
+                       are met. No stream gives a word after a reset
+                       until the next run, and a last run gives the
+                       model's results.
 =====================  ===================================================
 
 In the six-lane ``workload`` run of ``make test-bench``, consecutive digit

@@ -102,12 +102,13 @@ reason = "no register is wider than 28 bits, and write data above a register's w
 # The bench takes twelve runs at most, so these runs of the same testbench
 # stand as an extra bench: a source with valid in every second cycle on the
 # digit stream and on key stream 4, a core reset swept across an APB access,
-# and a STATUS read swept across a run's last word.
+# a STATUS read swept across a run's last word, and a core reset swept across
+# the cycles of a mod-down pass.
 [[extra_bench]]
 top = "ksw_tb"
 files = ["tb/ksw_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=digit_alternate +seed=13", "+test=key_alternate +seed=14", "+test=reset_sweep_read +seed=15", "+test=reset_sweep_error +seed=16", "+test=status_sweep +seed=17"]
+plusargs = ["+test=digit_alternate +seed=13", "+test=key_alternate +seed=14", "+test=reset_sweep_read +seed=15", "+test=reset_sweep_error +seed=16", "+test=status_sweep +seed=17", "+test=reset_sweep_down +seed=18"]
 
 # coverage exclusions
 [[coverage.exclude]]

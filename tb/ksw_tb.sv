@@ -42,6 +42,9 @@ module ksw_tb;
   localparam int STATUS_LAST_NS = 46;
   localparam int STATUS_COARSE_NS = 4;
   localparam int STATUS_UNTRIED = -2;
+  localparam int DOWN_RESET_WORDS = 40;
+  localparam int DOWN_RESET_STEPS = 8;
+  localparam int DOWN_RESET_WATCH = 200;
   localparam logic [31:0] ID_VALUE = {16'h4B53, 8'h01, 8'(LANES)};
 
   localparam logic [11:0] ID_ADDR = 12'h000;
@@ -1798,6 +1801,37 @@ module ksw_tb;
              STATUS_LAST_NS, text);
   endtask
 
+  // A core reset falls in each of eight consecutive cycles of a mod-down
+  // pass, counted from lane 1's word 40, while every result stream is taking
+  // a word per cycle. The lead reads go out in every second cycle there, so
+  // the steps meet both phases. After each reset no stream may give a word
+  // until the next run, and a last run must give the model's results.
+  task automatic test_reset_sweep_down();
+    string counts;
+    load_case("digits1");
+    power_up();
+    configure();
+    counts = "";
+    for (int step = 0; step < DOWN_RESET_STEPS; step++) begin
+      start_run(1);
+      while (result_count[1] < DOWN_RESET_WORDS) @(posedge core_clk);
+      wait_cycles(step);
+      #(0.37 * core_period);
+      if (result_count[1] >= PAIRS) fail($sformatf("step %0d: lane 1 gave all its words before the core reset", step));
+      counts = {counts, $sformatf(" %0d", result_count[1])};
+      core_reset(reset_length);
+      offer_when_idle();
+      wait_cycles(DOWN_RESET_WATCH);
+      recover_apb();
+      expect_read(STATUS_ADDR, 32'h0);
+      configure();
+    end
+    $display("core resets in mod-down, lane 1 words taken at each:%s", counts);
+    start_run(1);
+    wait_run_done();
+    expect_read(STATUS_ADDR, 32'h2);
+  endtask
+
   // watchdog
   task automatic watchdog(input real limit);
     #(limit);
@@ -1845,6 +1879,7 @@ module ksw_tb;
       "reset_sweep_read": test_reset_sweep_read();
       "reset_sweep_error": test_reset_sweep_error();
       "status_sweep": test_status_sweep();
+      "reset_sweep_down": test_reset_sweep_down();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
